@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the requirements and the
+plan in hand. Each finding below came with a case that fails, worked step by step. The
+fixes are in the plan and the specification, and the last column names the testbench run,
+assertion or flow run that shows the case is handled. Testbench runs are named as in
+``+test=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Input 0 streams to output 5 alone. With at most 2 grants awaiting acknowledgement
+       and an acknowledgement about 6 cycles after the grant, the third grant is refused
+       and the input gets 2 cells in 3 slots, below the 1.5 speedup.
+     - serious
+     - Up to 3 unacknowledged grants. The specification states the longest
+       grant-to-acknowledgement latency (7 cycles) that keeps one grant per slot.
+     - ``latency``: ingress at 7 cycles, one grant per slot asserted on a backlogged pair
+   * - R2
+     - Final revision, limit 8, one line-rate flow. A throttle to one cell per
+       acknowledgement starves the flow, and with no other traffic the match never moves,
+       so the throttle never ends.
+     - serious
+     - No throttle. Grants continue from the unmasked weight, and the mask holds only
+       until pi(i) changes.
+     - ``limit``: limits 1, 8 and 65,535, packets of 1 and 36 cells, at least 0.665
+       cells per slot
+   * - R3
+     - Final revision, limit 2. An end-of-packet acknowledgement of an unmarked cell
+       masks the pair in mid-packet, and a late acknowledgement for the old output masks a
+       new pair.
+     - serious
+     - Mark grants issued once the count reaches the limit. Fire only on an end-of-packet
+       acknowledgement of a marked grant whose output is pi(i).
+     - ``limit``: both sequences as directed cases
+   * - R4
+     - Subtracting unacknowledged grants from scoring weights makes a heavy queue look
+       lighter, so the match flaps between two outputs every few slots.
+     - serious
+     - Scoring reads the stored weights. The subtraction is used by the grant test alone.
+     - ``flap``: the match holds; every run compares the match with the model every slot
+   * - R5
+     - The platform's SRAM model ORs each write into the old word, so a departure from
+       count 2 stores 3, and the sweep leaves an unknown array unknown.
+     - serious
+     - A project-written model with whole-word replace writes, named as the macro's model
+       for sign-off. The write mask is tied high.
+     - every run; gate-level runs from random starts in sign-off
+   * - R6
+     - A weight row's clock gate opens only on a write, so a row never sees its
+       synchronous reset and keeps stale weights after power-up.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into the enable.
+     - four-state reset run (no control output unknown after reset); gate-level runs
+       from random starts
+   * - R7
+     - As first staged, cycle 3 held the gains, a rotation and a 32-term sum, and cycle 4
+       a 97-input tree and the match write: about 3.1 ns of work in 3.0 ns.
+     - serious
+     - Reads and rotations in cycle 1, gains in cycle 2, sums over cycles 1 to 3, the tree
+       over cycles 3 and 4, the current match as a zero-gain candidate, SLVT on the tree
+       and adders.
+     - trial synthesis of the recurrence at SS, then placed timing at SS
+   * - R8
+     - With ``scan_en`` held at 1 in shift, every clock gate passes no edge in the timer,
+       so the gated flops go untimed and unrepaired in shift.
+     - serious
+     - Case analysis on ``scan_en`` in ``func`` only.
+     - sign-off timing of ``shift`` at the fast corner, and its constrained check
+   * - R9
+     - The slave held ``ahb_hreadyout`` low through reset and the sweep, stalling the bus,
+       and a write whose address phase fell in reset completed with OKAY and was lost.
+     - serious
+     - ``ahb_hreadyout`` high in reset with nothing pending, zero-wait OKAY for IDLE,
+       register access during the sweep, ERROR for a queue-state read during the sweep,
+       and a transfer sampled in reset held until the reset ends (see S3).
+     - ``reset``: IDLE and NONSEQ transfers in the first cycle after ``rst_n`` rises,
+       during the sweep, and a reset in mid-transfer
+   * - R10
+     - A queue-state read that takes the read port in the cycle of a write-back to the same
+       entry returns the old entry.
+     - minor
+     - The SRAM wrapper compares the addresses and returns the write data on a match.
+     - ``ahb``: a read meeting a write-back; ``basic``: three back-to-back notices to one
+       queue
+   * - R11
+     - All pins of the SRAM lie on its west edge in R0, so an R0 macro in a column whose
+       channel lies east faces the wrong way.
+     - minor
+     - MY where the channel lies east, R0 where it lies west, and each macro set in y on
+       the M4 tracks.
+     - the floorplan check of macro orientation against channel side
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset in mid-traffic leaves the ingress port with unused credits. A notice sent
+       during the sweep is lost, and after the sweep the port holds more credits than the
+       FIFO has entries. Acknowledgements of grants made before the reset decrement new
+       counts.
+     - serious
+     - The specification makes the same reset clear every ingress port's credits, queues
+       and pending grants, and the port sends nothing until new credits arrive.
+     - ``reset``: the ingress model is reset with the block in mid-traffic
+   * - S2
+     - Final revision, limit 100, one-cell packets. Marks left from before a match change
+       fire the rule again one or two slots after the pair returns.
+     - serious
+     - Clear every mark in input i's list of unacknowledged grants whenever pi(i) changes,
+       keeping the entries for the grant test.
+     - ``limit``: the pair moves away and back, and the rule must not fire early
+   * - S3
+     - A NONSEQ write in the first cycle after ``rst_n`` rises is answered OKAY while the
+       slave is still in reset, and is lost.
+     - serious
+     - Address phases are sampled also during the internal reset. A transfer sampled then
+       is held with ``ahb_hreadyout`` low and performed in the first cycle after the reset.
+     - ``reset``: a write sampled at the first edge after ``rst_n`` rises, read back
