@@ -1,0 +1,75 @@
+# Jiaxing-SCH build
+
+REV ?= base
+BUILD ?= build
+THREADS ?= 8
+RTL_LIST ?= rtl/files.f
+SDC = constraints/jiaxing_sch.sdc
+OUTLINE ?= $(BUILD)/final/outline.tcl
+G ?=
+LEAK_PRICE ?=
+
+include tools/tools.mk
+
+.PHONY: synth outline floorplan power scan global_place place FORCE
+.NOTINTERMEDIATE:
+
+synth: $(BUILD)/$(REV)/synth.v
+outline: $(OUTLINE)
+floorplan: $(BUILD)/$(REV)/1_floorplan.odb
+power: $(BUILD)/$(REV)/2_power.odb
+scan: $(BUILD)/$(REV)/3_scan.odb
+global_place: $(BUILD)/$(REV)/4_global_place.odb
+place: $(BUILD)/$(REV)/5_place.odb
+
+RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
+LAYOUT_COMMON = flow/setup.tcl $(SDC)
+
+# Write a step's content sum, and touch it only when the sum changes.
+# A step then runs again when its inputs or settings change, not when they are merely newer.
+define content_sum
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a step, keep its log and show the end of it on failure
+define run_logged
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+# Synthesis
+$(BUILD)/%/sums/synth: $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl FORCE
+	$(call content_sum,$(SYNTHESIS_VERSION) rev=$* G=$(G) leak=$(LEAK_PRICE))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/sums/synth
+	@echo "synthesis: $*"
+	$(call run_logged,$(call synthesize,$*),$(BUILD)/$*/logs/synth.log)
+	@tail -1 $(BUILD)/$*/reports/cells_by_unit.txt
+
+# Outline from the final revision
+$(BUILD)/final/sums/outline: $(BUILD)/final/synth.v flow/outline.tcl flow/setup.tcl FORCE
+	$(call content_sum,$(LAYOUT_VERSION))
+
+$(BUILD)/final/outline.tcl: $(BUILD)/final/sums/outline
+	@echo "layout: outline"
+	$(call run_logged,$(call lay_out,final,outline),$(BUILD)/final/logs/outline.log)
+	@cat $@
+
+# Layout stages, each from the one before
+define stage_rules
+$(BUILD)/%/sums/$(1): $(2) flow/$(1).tcl $$(LAYOUT_COMMON) FORCE
+	$$(call content_sum,$$(LAYOUT_VERSION) rev=$$*)
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/sums/$(1)
+	@echo "layout: $(1) $$*"
+	$$(call run_logged,$$(call lay_out,$$*,$(1)),$(BUILD)/$$*/logs/$(1).log)
+	@grep '^flow:' $(BUILD)/$$*/logs/$(1).log
+endef
+
+$(eval $(call stage_rules,1_floorplan,$(BUILD)/%/synth.v $(OUTLINE)))
+$(eval $(call stage_rules,2_power,$(BUILD)/%/1_floorplan.odb))
+$(eval $(call stage_rules,3_scan,$(BUILD)/%/2_power.odb))
+$(eval $(call stage_rules,4_global_place,$(BUILD)/%/3_scan.odb))
+$(eval $(call stage_rules,5_place,$(BUILD)/%/4_global_place.odb))
