@@ -204,7 +204,9 @@ In slot t, with pi = pi_t and r_g = r_g(t), the candidates and their gains are:
 
 The winner is the candidate with the largest gain, and on a tie the one with the lowest
 index. When the scheduler enable is 1, pi_{t+1} is the winner's permutation, so the match
-changes only when some gain is above zero. When the scheduler enable is 0, pi_{t+1} = pi_t.
+changes only when some gain is above zero. The scheduler and walk enables that count for
+this decision are the ones held in phase 3 of slot t, and the mask bits the ones held in
+phase 0, like the weights. When the scheduler enable is 0, pi_{t+1} = pi_t.
 sigma_{t+1} is the inverse of pi_{t+1}. The new match is written at the edge that ends
 slot t.
 
@@ -234,7 +236,7 @@ Grants and crossbar selects
 In phase 0 of slot t the block decides, for every input i, whether to grant it on
 j = pi_t(i). Input i is granted when all of these hold in phase 0:
 
-- the scheduler enable is 1,
+- the scheduler enable is 1 (as held in phase 0),
 - the input has fewer than 3 unacknowledged grants,
 - w(i, j) minus the number of its unacknowledged grants with output j is above 0,
 - egress j is not stopped for slot t (see Egress backpressure).
@@ -359,9 +361,12 @@ zero-wait OKAY response.
 Responses
 ~~~~~~~~~
 
-- A register read or write has no wait state. Write data is taken in the data phase and the
-  register changes at the edge that ends it. Read data is driven in the data phase and
-  shows the register's value before any write that commits at the end of that cycle.
+- A register write has no wait state. Write data is taken in the data phase and the
+  register changes at the edge that ends it.
+- A register read has one wait state. The first data-phase cycle has ``ahb_hreadyout`` 0,
+  and the second drives the data with ``ahb_hreadyout`` 1. The data is the register's
+  value in the first data-phase cycle, so it includes every write that committed before
+  that cycle.
 - ``ahb_hrdata`` is 0 in every cycle except the last cycle of a read's data phase, and
   ``ahb_hresp`` is 0 except in an ERROR response.
 - A queue-state read has wait states (see Queue-state reads).
@@ -380,7 +385,7 @@ in reset too. A transfer whose address phase is sampled while the internal reset
 effect (at E0 or E1) is held with ``ahb_hreadyout`` low until cycle 0, and is then
 performed as if its data phase started in cycle 0. A register write sampled at E0 therefore
 commits at the edge that ends cycle 0 and is not lost. A register access sampled at E1 is
-performed in cycle 0 with no wait state.
+performed normally, with its data phase starting in cycle 0.
 
 A reset in mid-transfer drops the transfer, provided the bus returns ``ahb_hready`` high
 once ``rst_n`` is low, as an AHB interconnect reset with it does. The slave then samples
@@ -476,10 +481,11 @@ Addresses are byte addresses. Unlisted addresses are unmapped.
 
 The counters are 32 bits and wrap. RW1 means that a write of any value clears the counter.
 A counter event at the same edge as the clearing write is lost. DECISIONS counts at the
-edge that ends each slot in which the scheduler enable is 1, CHANGES and WALK_WINS at the same edge when pi changes, GRANTS
-at the edge that ends phase 0 (by the number of inputs granted), ERRORS at the edge that
-ends the write-back cycle of each dropped notice (by the number dropped at that edge). Over a long run cycles divided by DECISIONS is 4 with the scheduler
-enable at 1.
+edge that ends each slot in which the scheduler enable is 1, and CHANGES and WALK_WINS at
+the same edge when pi changes. GRANTS counts at the edge that ends phase 1, by the number
+of inputs granted in that slot. ERRORS counts at the edge that ends the write-back cycle
+of each dropped notice, by the number dropped at that edge. Over a long run, cycles
+divided by DECISIONS is 4 with the scheduler enable at 1.
 
 Meetings on one resource
 ------------------------
@@ -503,6 +509,8 @@ Meetings on one resource
      - s_g changes at once. r_g(t+1) is rot(step(written value)).
    * - Limit write and a grant decision at one edge
      - The decision uses the old limit.
+   * - Register write followed at once by a read of the same register
+     - The read returns the written value.
    * - Counter clear and a counter event at one edge
      - The counter reads 0 afterwards.
    * - CTRL write and the end of a slot at one edge
