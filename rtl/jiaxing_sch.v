@@ -1,7 +1,7 @@
 // Jiaxing crossbar scheduler
 
 module jiaxing_sch #(
-  parameter G = 3
+  parameter G = 1
 ) (
   input clk,
   input rst_n,

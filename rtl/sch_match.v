@@ -245,19 +245,6 @@ module sch_match #(
     end
   endgenerate
 
-  // count the grants
-  wire [5:0] count [0:62];
-
-  generate
-    for (i = 0; i < 32; i = i + 1) begin : g_count_leaf
-      assign count[i] = {5'd0, grant[i]};
-    end
-    for (i = 0; i < 31; i = i + 1) begin : g_count_node
-      assign count[32 + i] = count[2*i] + count[2*i + 1];
-    end
-  endgenerate
-
-  assign ev_grants = count[62];
 
   // drive the grants and selects for one slot
   wire hold_clock;
@@ -295,6 +282,20 @@ module sch_match #(
       selected_input <= inverse;
     end
   end
+
+  // count the grants of the slot from the registered pulses
+  wire [5:0] count [0:62];
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_count_leaf
+      assign count[i] = {5'd0, granted[i]};
+    end
+    for (i = 0; i < 31; i = i + 1) begin : g_count_node
+      assign count[32 + i] = count[2*i] + count[2*i + 1];
+    end
+  endgenerate
+
+  assign ev_grants = count[62];
 
   assign gnt_valid = granted;
   assign gnt_output = granted_output;
