@@ -1,6 +1,6 @@
 # Floorplan
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 read_verilog $::env(NETLIST)
 link_design jiaxing_sch
 read_constraints

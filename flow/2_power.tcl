@@ -1,6 +1,6 @@
 # Tap cells and power grid
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 load_stage 1_floorplan
 read_constraints
 set_layout_rules

@@ -1,6 +1,6 @@
 # Scan flops
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 load_stage 2_power
 read_constraints
 set_layout_rules

@@ -1,6 +1,6 @@
 # Global placement and scan stitching
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 load_stage 3_scan
 read_constraints
 set_layout_rules

@@ -1,6 +1,6 @@
 # Detailed placement and design repair
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 load_stage 4_global_place
 read_constraints
 set_layout_rules

@@ -1,4 +1,4 @@
-# Layout setup shared by the stages
+# Layout settings shared by the stages
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rev $::env(REV)

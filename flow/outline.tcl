@@ -1,6 +1,6 @@
 # Die outline from the netlist's area
 
-source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/config.tcl
 read_verilog $::env(NETLIST)
 link_design jiaxing_sch
 
