@@ -96,7 +96,7 @@ report_cell_usage > $out_dir/reports/synth_cells_by_module.txt
 report_design_area > $out_dir/reports/synth_area.txt
 puts "synth: wrote $out_dir/synth.v"
 
-# Count cells by unit, from the instance paths of the flat netlist
+# Count cells by unit, the first u_ instance on each cell's path in the flat netlist
 set counts [dict create]
 set total 0
 set total_slvt 0
@@ -106,7 +106,7 @@ while {[gets $handle line] >= 0} {
   if {![regexp {^\s+([A-Za-z0-9_]+)\s+\\?(\S+)\s+\($} $line -> cell name]} continue
   if {$cell eq "jiaxing_sch"} continue
   set unit top
-  if {[regexp {^(.*)\.[^.]*$} $name -> path]} {
+  if {[regexp {^((?:[^.]*\.)*?u_[^.]*)\.} $name -> path]} {
     regsub -all {\[[0-9]+\]} $path {[*]} unit
   }
   set kind logic

@@ -9,7 +9,7 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # synthesize REV: BUILD/REV/synth.v from the file list and the constraints
-synthesize = $(SYNTHESIZE) rev=$(1) files=$(RTL_LIST) sdc=$(SDC) out=$(BUILD)/$(1) threads=$(THREADS) $(if $(G),groups=$(G)) $(if $(LEAK_PRICE),leak_price=$(LEAK_PRICE))
+synthesize = $(SYNTHESIZE) rev=$(1) files=$(call file_list,$(1)) sdc=$(SDC) out=$(BUILD)/$(1) threads=$(THREADS) $(if $(G),groups=$(G)) $(if $(LEAK_PRICE),leak_price=$(LEAK_PRICE))
 
 # lay_out REV STAGE: one stage script of flow/ on BUILD/REV
 lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) $(LAYOUT) flow/$(2).tcl
