@@ -3,7 +3,7 @@
 REV ?= base
 BUILD ?= build
 THREADS ?= 8
-RTL_LIST ?= rtl/files.f
+RTL_LIST ?=
 SDC = constraints/jiaxing_sch.sdc
 OUTLINE ?= $(BUILD)/final/outline.tcl
 G ?=
@@ -11,6 +11,8 @@ LEAK_PRICE ?=
 
 include tools/tools.mk
 
+SHELL = /bin/bash
+.SECONDEXPANSION:
 .PHONY: synth outline floorplan power scan global_place place FORCE
 .NOTINTERMEDIATE:
 
@@ -22,8 +24,8 @@ scan: $(BUILD)/$(REV)/3_scan.odb
 global_place: $(BUILD)/$(REV)/4_global_place.odb
 place: $(BUILD)/$(REV)/5_place.odb
 
-RTL_FILES = $(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null)
-LAYOUT_COMMON = flow/setup.tcl $(SDC)
+file_list = $(or $(RTL_LIST),$(BUILD)/$(1)/files.f)
+LAYOUT_COMMON = flow/config.tcl $(SDC)
 
 # Write a step's content sum, and touch it only when the sum changes.
 # A step then runs again when its inputs or settings change, not when they are merely newer.
@@ -39,9 +41,17 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -30 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-# Synthesis
-$(BUILD)/%/sums/synth: $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl FORCE
-	$(call content_sum,$(SYNTHESIS_VERSION) rev=$* G=$(G) leak=$(LEAK_PRICE))
+# Source list of a revision, from its design description
+$(BUILD)/%/files.f: designs/%.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis, redone when a listed source changes too
+$(BUILD)/%/sums/synth: $$(call file_list,$$*) $(SDC) tools/synth.tcl FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTHESIS_VERSION) rev=$* G=$(G) leak=$(LEAK_PRICE)'; sha256sum $(filter-out FORCE,$^) $$(sed -e 's/#.*//' $<); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/%/synth.v: $(BUILD)/%/sums/synth
 	@echo "synthesis: $*"
@@ -49,7 +59,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/sums/synth
 	@tail -1 $(BUILD)/$*/reports/cells_by_unit.txt
 
 # Outline from the final revision
-$(BUILD)/final/sums/outline: $(BUILD)/final/synth.v flow/outline.tcl flow/setup.tcl FORCE
+$(BUILD)/final/sums/outline: $(BUILD)/final/synth.v flow/outline.tcl flow/config.tcl FORCE
 	$(call content_sum,$(LAYOUT_VERSION))
 
 $(BUILD)/final/outline.tcl: $(BUILD)/final/sums/outline
