@@ -15,6 +15,7 @@ SHELL = /bin/bash
 .SECONDEXPANSION:
 .PHONY: synth outline floorplan power scan global_place place FORCE
 .NOTINTERMEDIATE:
+.DELETE_ON_ERROR:
 
 synth: $(BUILD)/$(REV)/synth.v
 outline: $(OUTLINE)
