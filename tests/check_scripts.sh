@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Layout check scripts against their cases
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+scripts=$root/scripts
+logs=${1:-$root/build/checks/tests}
+mkdir -p "$logs"
+failed=0
+count=0
+
+# Run one case and compare its exit status and its failing checks with the expected ones.
+# Status 0 is a pass, 1 a failed check and 2 an input that could not be read.
+run_case() {
+  local name=$1 status=$2 expected=$3
+  shift 3
+  count=$((count + 1))
+  "$@" > "$logs/$name.log" 2>&1
+  local got=$?
+  local failing
+  failing=$(sed -n 's/^FAIL \([a-z-]*\):.*/\1/p' "$logs/$name.log" | sort | tr '\n' ' ' | sed 's/ $//')
+  local want
+  want=$(echo "$expected" | tr ' ' '\n' | sed '/^$/d' | sort | tr '\n' ' ' | sed 's/ $//')
+  if [[ $got == "$status" && $failing == "$want" ]]; then
+    echo "check_scripts: $name: ok, status $got${failing:+, fails $failing}"
+  else
+    echo "check_scripts: $name: WRONG, status $got (expected $status), fails '${failing}' (expected '${want}')"
+    tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+floorplan() {
+  python3 "$scripts/check_floorplan.py" "$cases/$1" --rev "$2" --macros 14 --chains 2 --routed "${@:3}"
+}
+
+# Floorplan, placement and scan
+run_case floorplan_good 0 "" floorplan floorplan_good.def base
+run_case floorplan_good_as_final 1 "utilization" floorplan floorplan_good.def final
+run_case floorplan_sparse 1 "utilization macro-count" floorplan floorplan_sparse.def base
+run_case floorplan_macro_count 1 "macro-count" floorplan floorplan_good.def base --macros 32
+run_case floorplan_aspect 1 "aspect" floorplan floorplan_aspect.def base --only aspect
+run_case floorplan_keepout_blockage 1 "keepout-blockage keepout-routing-blockage" floorplan floorplan_keepout_blockage.def base
+run_case floorplan_keepout_cell 1 "keepout-cells" floorplan floorplan_keepout_cell.def base
+run_case floorplan_keepout_rows 1 "keepout-rows" floorplan floorplan_keepout_rows.def base
+run_case floorplan_keepout_wire 1 "keepout-wires" floorplan floorplan_keepout_wire.def base
+run_case floorplan_keepout_supply 1 "keepout-wires" floorplan floorplan_keepout_supply.def base
+run_case floorplan_pin_edge 1 "pin-edges" floorplan floorplan_pin_edge.def base
+run_case floorplan_pin_order 1 "pin-order" floorplan floorplan_pin_order.def base
+run_case floorplan_macro_mirrored 1 "macro-channel" floorplan floorplan_macro_mirrored.def base
+run_case floorplan_macro_rotated 1 "macro-orientation macro-channel" floorplan floorplan_macro_rotated.def base
+run_case floorplan_macro_grid 1 "macro-grid" floorplan floorplan_macro_grid.def base
+run_case floorplan_macro_keepout 1 "macro-keepout keepout-cells" floorplan floorplan_macro_keepout.def base
+run_case floorplan_layers 1 "layers-signal layers-supply" floorplan floorplan_layers.def base
+run_case floorplan_scan_swapped 1 "scan-chains scan-balance scan-coverage" floorplan floorplan_scan_swapped.def base
+run_case floorplan_scan_missing 1 "scan-coverage" floorplan floorplan_scan_missing.def base
+run_case floorplan_scan_unbalanced 1 "scan-balance" floorplan floorplan_scan_unbalanced.def base
+run_case floorplan_scan_enable 1 "scan-enable" floorplan floorplan_scan_enable.def base
+run_case floorplan_truncated 2 "read" floorplan floorplan_truncated.def base
+run_case floorplan_missing 2 "read" floorplan no_such_file.def base
+
+# SLVT share
+run_case vt_good_netlist 0 "" python3 "$scripts/check_vt_mix.py" "$cases/vt_good.v"
+run_case vt_good_def 0 "" python3 "$scripts/check_vt_mix.py" "$cases/floorplan_good.def"
+run_case vt_slvt_high_netlist 1 "slvt-share" python3 "$scripts/check_vt_mix.py" "$cases/vt_slvt_high.v"
+run_case vt_slvt_high_def 1 "slvt-share" python3 "$scripts/check_vt_mix.py" "$cases/vt_slvt_high.def"
+run_case vt_behavioural 2 "read" python3 "$scripts/check_vt_mix.py" "$cases/vt_behavioural.v"
+
+# Base against final
+run_case compare_same 0 "" python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/compare_final_same.def"
+run_case compare_moved 1 "die-area pins blockages macros" \
+  python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/compare_final_moved.def"
+run_case compare_truncated 2 "read" \
+  python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/floorplan_truncated.def"
+
+echo "check_scripts: $((count - failed)) of $count cases as expected, logs in $logs"
+[[ $failed == 0 ]]
