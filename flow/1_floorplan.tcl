@@ -64,8 +64,9 @@ puts "flow: cut $cut_rows rows around the keep-out"
 # another MY and R0 pair around a second channel. Input order runs by rows from the north-west.
 set intake_strip 10.0
 set channel 12.0
-set sram_width 6.08
-set sram_height 16.8
+set sram_master [[ord::get_db] findMaster fakeregfile_32x46]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set group_height [expr {4 * $sram_height}]
 set column_x [list $intake_strip]
 lappend column_x [expr {$intake_strip + $sram_width + $channel}]
@@ -99,15 +100,22 @@ for {set input 0} {$input < 32} {incr input} {
   $inst setPlacementStatus FIRM
 }
 
-# Check the SRAMs against the keep-out and the M4 grid
+# Check the SRAMs against the keep-out and their pins against the M4 tracks
+foreach track [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+  set m4_track($track) 1
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
     error "flow: [$inst getName] overlaps the keep-out"
   }
-  if {[$box yMin] % [ord::microns_to_dbu $m4_pitch] != 0} {
-    error "flow: [$inst getName] is off the M4 track grid"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {![info exists m4_track([expr {([$pin yMin] + [$pin yMax]) / 2}])]} {
+      error "flow: [$inst getName]/[[$iterm getMTerm] getName] is off the M4 tracks"
+    }
   }
 }
 
@@ -118,7 +126,8 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 # Place pins on their edges in input and output order
 # Each pin is snapped to a free track of its layer, which the placer reports for every pin.
 suppress_message PPL 70
-# Pins are spread evenly between the ends of an edge, alternating over the given layers.
+
+# Spread pins evenly between the ends of an edge, alternating over the given layers
 proc place_edge_pins {pins edge layers} {
   global die_width die_height core_margin
   set count [llength $pins]
