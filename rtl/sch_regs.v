@@ -68,6 +68,7 @@ module sch_regs #(
   wire [4:0] qstate_input;
   reg phase_busy;
   reg error_second;
+  reg read_second;
   reg read_complete;
   reg [3:0] wait_count;
   reg [45:0] answer_entry;
@@ -156,9 +157,13 @@ module sch_regs #(
       answer_entry = answer_entry | (qs_data[index*46 +: 46] & {46{qs_req[index]}});
   end
 
+  // Take a register read in its first data-phase cycle and drive it in the
+  // second, which keeps the register map off the output path.
   always @(posedge clk)
     if (reset)
       read_word <= 32'd0;
+    else if (read_now)
+      read_word <= register_data;
     else if (waiting & answer) begin
       if (request_address[2])
         read_word <= {1'b0, answer_entry[29:15], 1'b0, answer_entry[14:0]};
@@ -171,20 +176,22 @@ module sch_regs #(
     if (reset) begin
       phase_busy <= 1'b0;
       error_second <= 1'b0;
+      read_second <= 1'b0;
       read_complete <= 1'b0;
       wait_count <= 4'd0;
     end
     else begin
-      phase_busy <= error_first | waiting;
+      phase_busy <= error_first | read_now | waiting;
       error_second <= error_first;
+      read_second <= read_now;
       read_complete <= waiting & answer;
       wait_count <= waiting ? wait_count + 4'd1 : 4'd0;
     end
 
   // drive the response
-  assign ahb_hreadyout = reset ? ~request_valid : (~request_valid | register_access | error_second | (qstate_phase & read_complete));
+  assign ahb_hreadyout = reset ? ~request_valid : (~request_valid | write_commit | error_second | read_second | (qstate_phase & read_complete));
   assign ahb_hresp = error_first | error_second;
-  assign ahb_hrdata = read_now ? register_data : ((qstate_phase & read_complete) ? read_word : 32'd0);
+  assign ahb_hrdata = (read_second | (qstate_phase & read_complete)) ? read_word : 32'd0;
 
   // hold the scheduler and walk enables
   always @(posedge clk)
