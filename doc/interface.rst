@@ -111,9 +111,15 @@ The reset does the following:
   0, every input's list of unacknowledged grants is empty and every limit count is 0.
 - From cycle 0 to cycle 31 every queue-state SRAM is cleared, entry k in cycle k. This is
   the sweep.
-- ``in_credit[i]`` is 0 from the assertion of the reset to the end of the sweep, and is
+- ``in_credit[i]`` is 0 while the internal reset is in effect and during the sweep, and is
   high in cycles 32, 33, 34 and 35, which returns the four credits of every input.
-- ``in_valid`` is ignored until cycle 32. Notices sent earlier are lost.
+- ``in_valid`` is ignored until cycle 32. Notices sent earlier are lost. The ingress port
+  sends its first notice only once it holds all four start-up credits, in cycle 36 or
+  later, because ``in_credit`` carries one credit a cycle and a credit returned for an
+  earlier notice would meet a start-up credit in one cycle.
+- ``rst_n`` must be low for at least 3 rising edges, so that the reset reaches every flop
+  through the synchronizer. The outputs can still change for 2 cycles after ``rst_n`` is
+  first sampled low.
 - ``gnt_valid`` and ``xbar_valid`` are 0 in reset. Slots run from cycle 0 (cycle 4t is the
   first cycle of slot t), but no grant can be made during the sweep because every weight
   is 0.
@@ -370,7 +376,8 @@ Responses
 - ``ahb_hrdata`` is 0 in every cycle except the last cycle of a read's data phase, and
   ``ahb_hresp`` is 0 except in an ERROR response.
 - A queue-state read has wait states (see Queue-state reads).
-- A byte or halfword transfer, and a queue-state read while the sweep runs (its data phase
+- A transfer with ``hsize`` other than 2 or an address not aligned to a word, and a
+  queue-state read while the sweep runs (its data phase
   starts in cycles 0 to 31), get a two-cycle ERROR response: ``hreadyout`` 0 with
   ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1. They have no effect.
 - Writes to read-only registers and unmapped addresses are ignored with OKAY, and reads
