@@ -295,7 +295,17 @@ module sch_match #(
     end
   endgenerate
 
-  assign ev_grants = count[62];
+  // register the count, so that the counter adds it in phase 2
+  reg [5:0] granted_count;
+
+  always @(posedge clk) begin
+    if (reset)
+      granted_count <= 6'd0;
+    else
+      granted_count <= count[62];
+  end
+
+  assign ev_grants = granted_count;
 
   assign gnt_valid = granted;
   assign gnt_output = granted_output;

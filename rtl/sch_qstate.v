@@ -53,14 +53,14 @@ module sch_qstate (
   wire [15:0] new_count;
   wire [14:0] new_head;
   wire [14:0] new_tail;
-  reg [3:0] new_weight;
+  wire [15:0] written_count;
+  reg [3:0] written_weight;
 
   wire update_clk;
   reg update_write;
   reg update_retire;
   reg update_error;
   reg [4:0] update_output;
-  reg [3:0] update_weight;
   reg update_eop;
   reg [45:0] update_entry;
 
@@ -142,35 +142,6 @@ module sch_qstate (
   assign new_head = (modify_kind | empty) ? modify_pointer : head;
   assign new_tail = modify_kind ? tail : modify_pointer;
 
-  // quantize the new count
-  always @(*)
-    if (new_count[15:13] != 3'd0)
-      new_weight = 4'd15;
-    else if (new_count[12])
-      new_weight = 4'd14;
-    else if (new_count[11])
-      new_weight = 4'd13;
-    else if (new_count[10])
-      new_weight = 4'd12;
-    else if (new_count[9])
-      new_weight = 4'd11;
-    else if (new_count[8])
-      new_weight = 4'd10;
-    else if (new_count[7])
-      new_weight = 4'd9;
-    else if (new_count[6])
-      new_weight = 4'd8;
-    else if (new_count[5])
-      new_weight = 4'd7;
-    else if (new_count[4])
-      new_weight = 4'd6;
-    else if (new_count[3])
-      new_weight = 4'd5;
-    else if (new_count[2])
-      new_weight = 4'd4;
-    else
-      new_weight = {2'b00, new_count[1:0]};
-
   // register the result for the write-back cycle
   always @(posedge clk)
     if (reset) begin
@@ -195,12 +166,10 @@ module sch_qstate (
   always @(posedge update_clk)
     if (reset) begin
       update_output <= 5'd0;
-      update_weight <= 4'd0;
       update_eop <= 1'b0;
     end
     else begin
       update_output <= modify_output;
-      update_weight <= new_weight;
       update_eop <= modify_eop;
     end
 
@@ -212,6 +181,37 @@ module sch_qstate (
     else
       update_entry <= {new_count, new_head, new_tail};
 
+  assign written_count = update_entry[45:30];
+
+  // quantize the written count in the write-back cycle
+  always @(*)
+    if (written_count[15:13] != 3'd0)
+      written_weight = 4'd15;
+    else if (written_count[12])
+      written_weight = 4'd14;
+    else if (written_count[11])
+      written_weight = 4'd13;
+    else if (written_count[10])
+      written_weight = 4'd12;
+    else if (written_count[9])
+      written_weight = 4'd11;
+    else if (written_count[8])
+      written_weight = 4'd10;
+    else if (written_count[7])
+      written_weight = 4'd9;
+    else if (written_count[6])
+      written_weight = 4'd8;
+    else if (written_count[5])
+      written_weight = 4'd7;
+    else if (written_count[4])
+      written_weight = 4'd6;
+    else if (written_count[3])
+      written_weight = 4'd5;
+    else if (written_count[2])
+      written_weight = 4'd4;
+    else
+      written_weight = {2'b00, written_count[1:0]};
+
   // write back, or clear one entry a cycle during the sweep
   assign write_enable = sweep_active | update_write;
   assign write_addr = sweep_active ? sweep_addr : update_output;
@@ -219,7 +219,7 @@ module sch_qstate (
 
   assign wt_we = update_write;
   assign wt_col = update_output;
-  assign wt_val = update_weight;
+  assign wt_val = written_weight;
   assign ret_valid = update_retire;
   assign ret_output = update_output;
   assign ret_eop = update_eop;
