@@ -13,3 +13,5 @@ synthesize = $(SYNTHESIZE) rev=$(1) files=$(call file_list,$(1)) sdc=$(SDC) out=
 
 # lay_out REV STAGE: one stage script of flow/ on BUILD/REV
 lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) $(LAYOUT) flow/$(2).tcl
+
+include tools/sim.mk
