@@ -84,3 +84,34 @@ $(eval $(call stage_rules,2_power,$(BUILD)/%/1_floorplan.odb))
 $(eval $(call stage_rules,3_scan,$(BUILD)/%/2_power.odb))
 $(eval $(call stage_rules,4_global_place,$(BUILD)/%/3_scan.odb))
 $(eval $(call stage_rules,5_place,$(BUILD)/%/4_global_place.odb))
+
+# Simulation checks: scan shift on the stitched netlist, unknown outputs after reset on the RTL
+.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REV)/final.v) $(BUILD)/scan/$(REV)/5_place.v)
+SCAN_RECORD = $(BUILD)/$(REV)/reports/scan_chains.txt
+
+scan-shift: $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_RECORD),$(BUILD)/scan/$(REV))
+
+reset-x: $(call file_list,$(REV))
+	$(call reset_x,$(REV),$(call file_list,$(REV)),$(BUILD)/reset_x/$(REV))
+
+$(BUILD)/scan/%/5_place.v: $(BUILD)/%/5_place.odb
+	@echo "netlist: $@"
+	$(call run_logged,$(call write_netlist,$<,$@),$(BUILD)/scan/$*/logs/write_netlist.log)
+
+# Run a check on a bad input, and pass only when it fails with the expected message
+define expect_failure
+	@$(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "check: passed a bad input"; exit 1; fi; \
+	grep -q '$(3)' $(2) || { echo "check: failed, but not with '$(3)'"; exit 1; }; \
+	echo "check: failed on the bad input as expected"
+endef
+
+scan-shift-broken: $(SCAN_NETLIST)
+	python3 tests/cases/break_scan_chains.py $(SCAN_NETLIST) $(SCAN_RECORD) $(BUILD)/scan/$(REV)/broken/netlist.v
+	$(call expect_failure,$(call scan_shift,$(BUILD)/scan/$(REV)/broken/netlist.v,$(SCAN_RECORD),$(BUILD)/scan/$(REV)/broken),$(BUILD)/scan/$(REV)/broken/check.log,scan_shift: FAIL: 2 of 16 chains)
+
+reset-x-broken: $(call file_list,$(REV))
+	python3 tests/cases/remove_match_reset.py $(call file_list,$(REV)) $(BUILD)/reset_x/$(REV)/broken
+	$(call expect_failure,$(call reset_x,$(REV),$(BUILD)/reset_x/$(REV)/broken/files.f,$(BUILD)/reset_x/$(REV)/broken),$(BUILD)/reset_x/$(REV)/broken/check.log,reset_x: FAIL: gnt_output has)
