@@ -125,8 +125,17 @@ module sch_qstate (
 
   // Take the entry from the write-back register when the notice ahead went
   // to the same queue. One further back was written at the read edge and
-  // comes through the wrapper's bypass.
-  assign forward = (update_write | update_error) & (update_output == modify_output);
+  // comes through the wrapper's bypass. The match is found in the read
+  // cycle, so that only a flop drives the select.
+  reg forward_hold;
+
+  always @(posedge clk)
+    if (reset)
+      forward_hold <= 1'b0;
+    else
+      forward_hold <= head_pop & modify_valid & (head_output == modify_output);
+
+  assign forward = forward_hold;
   assign entry = forward ? update_entry : read_data;
 
   // split the entry into count, head and tail
@@ -134,11 +143,30 @@ module sch_qstate (
   assign head = entry[29:15];
   assign tail = entry[14:0];
 
+  // find the bits that flip on an increment or a decrement
+  wire [16:0] ones_below;
+  wire [16:0] zeros_below;
+
+  genvar bit_index;
+
+  generate
+    for (bit_index = 0; bit_index <= 16; bit_index = bit_index + 1) begin : g_prefix
+      if (bit_index == 0) begin : g_first
+        assign ones_below[bit_index] = 1'b1;
+        assign zeros_below[bit_index] = 1'b1;
+      end
+      else begin : g_next
+        assign ones_below[bit_index] = &count[bit_index-1:0];
+        assign zeros_below[bit_index] = ~|count[bit_index-1:0];
+      end
+    end
+  endgenerate
+
   // apply the arrival or departure
-  assign empty = (count == 16'd0);
-  assign full = (count == 16'hffff);
+  assign empty = zeros_below[16];
+  assign full = ones_below[16];
   assign drop = modify_kind ? empty : full;
-  assign new_count = modify_kind ? count - 16'd1 : count + 16'd1;
+  assign new_count = count ^ (modify_kind ? zeros_below[15:0] : ones_below[15:0]);
   assign new_head = (modify_kind | empty) ? modify_pointer : head;
   assign new_tail = modify_kind ? tail : modify_pointer;
 
