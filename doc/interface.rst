@@ -490,8 +490,8 @@ The counters are 32 bits and wrap. RW1 means that a write of any value clears th
 A counter event at the same edge as the clearing write is lost. DECISIONS counts at the
 edge that ends each slot in which the scheduler enable is 1, and CHANGES and WALK_WINS at
 the same edge when pi changes. GRANTS counts at the edge that ends phase 2, by the number
-of inputs granted in that slot. ERRORS counts at the edge that ends the write-back cycle
-of each dropped notice, by the number dropped at that edge. Over a long run, cycles
+of inputs granted in that slot. ERRORS counts at the edge that ends the cycle after the
+write-back cycle of each dropped notice, by the number dropped in that write-back cycle. Over a long run, cycles
 divided by DECISIONS is 4 with the scheduler enable at 1.
 
 Meetings on one resource

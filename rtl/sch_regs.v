@@ -286,13 +286,22 @@ module sch_regs #(
 
   assign error_total = half_sums[4:0] + half_sums[9:5];
 
+  // register the sum, so that the counter adds it one cycle later
+  reg [5:0] error_count;
+
+  always @(posedge clk)
+    if (reset)
+      error_count <= 6'd0;
+    else
+      error_count <= error_total;
+
   always @(posedge clk)
     if (reset)
       errors <= 32'd0;
     else if (write_commit & (request_address[15:2] == 14'h000c))
       errors <= 32'd0;
-    else if (error_total != 6'd0)
-      errors <= errors + {26'd0, error_total};
+    else if (error_count != 6'd0)
+      errors <= errors + {26'd0, error_count};
 
   // read the register map
   assign identity = {16'h5343, GROUPS, (FINAL != 0) ? 8'd1 : 8'd0};
