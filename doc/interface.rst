@@ -341,7 +341,7 @@ which it was granted on its current output, and the mask bit m_i. All are 0 afte
 
 - When input i is granted in slot t, n_i goes to min(n_i + 1, 65535). The grant is marked
   when L_i is not 0 and the new n_i is at least L_i. The limit in effect is the one held in
-  phase 0 of slot t.
+  phase 3 of slot t-1.
 - When a departure retires a marked entry, has its end-of-packet bit set and its output
   equals the current pi(i), m_i is set at the edge that ends its write-back cycle.
 - When pi(i) changes (the edge that ends a slot), n_i, m_i and the marks of every entry in
@@ -352,7 +352,7 @@ which it was granted on its current output, and the mask bit m_i. All are 0 afte
   packet may already be granted when the rule fires.
 
 A limit of 0 turns the rule off for that input. A limit written while the slots run is
-used from the first grant decision after the write commits.
+used from the first slot that starts after a phase 3 in which it was held.
 
 Egress and crossbar outputs are the same in both revisions.
 
@@ -514,8 +514,9 @@ Meetings on one resource
      - The written value wins and the step is lost.
    * - Seed write in the middle of a slot
      - s_g changes at once. r_g(t+1) is rot(step(written value)).
-   * - Limit write and a grant decision at one edge
-     - The decision uses the old limit.
+   * - Limit write and the marking of grants
+     - The grants of slot t use the limit held in phase 3 of slot t-1, so a write that
+       commits at the end of that phase 3 first counts in slot t+1.
    * - Register write followed at once by a read of the same register
      - The read returns the written value.
    * - Counter clear and a counter event at one edge

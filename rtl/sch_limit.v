@@ -56,7 +56,20 @@ module sch_limit (
           served <= next_served;
       end
 
-      assign mark[i] = (limit != 16'd0) & (next_served >= limit);
+      // Decide the mark of the next grant one cycle ahead, from the count
+      // that the grant will follow. Only phase 0 uses it.
+      reg mark_ahead;
+
+      always @(posedge clk) begin
+        if (reset)
+          mark_ahead <= 1'b0;
+        else if (pair_change[i])
+          mark_ahead <= (limit == 16'd1);
+        else
+          mark_ahead <= (limit != 16'd0) & (next_served >= limit);
+      end
+
+      assign mark[i] = mark_ahead;
 
       // mask the pair once a marked packet has left
       assign fire = retire_marked[i] & ret_eop[i] & (ret_output[i*5 +: 5] == match[i*5 +: 5]);
