@@ -135,6 +135,8 @@ module sch_match #(
   end
 
   // test each input for a grant
+  wire [31:0] ready;
+
   wire decide;
 
   assign decide = phase_hold[0] & sched_enable;
@@ -159,7 +161,8 @@ module sch_match #(
 
       assign pending = {1'b0, same[0]} + {1'b0, same[1]} + {1'b0, same[2]};
       assign enough = weight > {2'b00, pending};
-      assign grant[i] = decide & ~listed[2] & enough & ~stop[output_now];
+      assign ready[i] = decide & ~listed[2] & enough;
+      assign grant[i] = ready[i] & ~stop[output_now];
 
       // retire the oldest entry with the departure's output
       wire [4:0] departed;
@@ -241,7 +244,9 @@ module sch_match #(
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : g_by_output
-      assign grant_by_output[i] = grant[inverse[i*5 +: 5]];
+      // Take the matched input's readiness and this output's stop, which
+      // keeps the stop off the path through the inverse.
+      assign grant_by_output[i] = ready[inverse[i*5 +: 5]] & ~stop[i];
     end
   endgenerate
 

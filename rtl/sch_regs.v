@@ -158,7 +158,8 @@ module sch_regs #(
   end
 
   // Take a register read in its first data-phase cycle and drive it in the
-  // second, which keeps the register map off the output path.
+  // second, which keeps the register map off the output path. The word is
+  // 0 in every other cycle, so the flop drives the port alone.
   always @(posedge clk)
     if (reset)
       read_word <= 32'd0;
@@ -170,6 +171,8 @@ module sch_regs #(
       else
         read_word <= {16'd0, answer_entry[45:30]};
     end
+    else
+      read_word <= 32'd0;
 
   // track the wait states
   always @(posedge clk)
@@ -191,7 +194,7 @@ module sch_regs #(
   // drive the response
   assign ahb_hreadyout = reset ? ~request_valid : (~request_valid | write_commit | error_second | read_second | (qstate_phase & read_complete));
   assign ahb_hresp = error_first | error_second;
-  assign ahb_hrdata = (read_second | (qstate_phase & read_complete)) ? read_word : 32'd0;
+  assign ahb_hrdata = read_word;
 
   // hold the scheduler and walk enables
   always @(posedge clk)
