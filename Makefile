@@ -115,3 +115,8 @@ scan-shift-broken: $(SCAN_NETLIST)
 reset-x-broken: $(call file_list,$(REV))
 	python3 tests/cases/remove_match_reset.py $(call file_list,$(REV)) $(BUILD)/reset_x/$(REV)/broken
 	$(call expect_failure,$(call reset_x,$(REV),$(BUILD)/reset_x/$(REV)/broken/files.f,$(BUILD)/reset_x/$(REV)/broken),$(BUILD)/reset_x/$(REV)/broken/check.log,reset_x: FAIL: gnt_output has)
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
