@@ -120,3 +120,11 @@ reset-x-broken: $(call file_list,$(REV))
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Layout pictures for doc/images, drawn at 0.1 um a pixel and reduced to 480 pixels wide
+.PHONY: picture
+PICTURE_STAGE ?= 5_place
+picture: $(BUILD)/$(REV)/$(PICTURE_STAGE).def
+	@mkdir -p $(BUILD)/pictures doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).log 2>&1
+	convert $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png -resize 480x -colors 64 doc/images/$(REV)_$(PICTURE_STAGE).png

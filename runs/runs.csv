@@ -1,0 +1,11 @@
+stage,revision,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
+place,base,d1b01d0,-105.6,-6800,,,,,first placement; SRAM read through the count update and quantizer
+place,final,d1b01d0,-137.6,-5500,,,,,first placement; grant count into the GRANTS counter
+place,base,f106124,-68.3,-1285.8,,,,,quantizer moved to write-back; forwarding compare and ripple count update
+place,final,f106124,-308.5,-9980.1,,,,,same path as base with a worse structure
+place,base,9c8abc2,-35.1,-183.9,,,,,forwarding registered and prefix count update; ERRORS counter
+place,final,9c8abc2,-179.2,-3421.6,,,,,dropped-notice count into the ERRORS counter
+place,base,196864a,-46.6,-665.9,,,,,crossbar valid through the inverse; ahb_hrdata gating
+place,final,196864a,-32.6,-157.2,,,,,ERRORS count registered and limit mark decided a cycle ahead
+place,base,344c8c4,1.8,0.0,,,,,ahb_hrdata from its register; crossbar valid from input readiness
+place,final,344c8c4,-19.3,-435.4,,,,,GRANTS counter add; compare finalists
