@@ -38,7 +38,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=workload",
+      "+test=diagonal",
+      "+test=logdiagonal",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=errors",
+      "+test=reset",
+      "+test=limit_rate",
+      "+test=limit_order",
+      "+test=latency",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
