@@ -14,4 +14,12 @@ synthesize = $(SYNTHESIZE) rev=$(1) files=$(call file_list,$(1)) sdc=$(SDC) out=
 # lay_out REV STAGE: one stage script of flow/ on BUILD/REV
 lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) $(LAYOUT) flow/$(2).tcl
 
+# check_clock_tree REV: skew and insertion delay behind the tree, timed by laypnr
+check_clock_tree = CHECK_DEF=$(BUILD)/$(1)/6_cts.def SDC_FILE=$(SDC) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) scripts/check_clock_tree.tcl
+
+# GDS merge: KLayout streams the final DEF with the cells' layouts
+GDS_MERGE = klayout -zz -r flow/merge_gds.py
+GDS_MERGE_VERSION := $(shell klayout -v 2>/dev/null)
+merge_gds = $(GDS_MERGE) -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds -rd platform=$(PLATFORM) -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)'
+
 include tools/sim.mk
