@@ -13,7 +13,7 @@ include tools/tools.mk
 
 SHELL = /bin/bash
 .SECONDEXPANSION:
-.PHONY: synth outline floorplan power scan global_place place FORCE
+.PHONY: synth outline floorplan power scan global_place place cts groute route finish eco FORCE
 .NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
@@ -24,6 +24,10 @@ power: $(BUILD)/$(REV)/2_power.odb
 scan: $(BUILD)/$(REV)/3_scan.odb
 global_place: $(BUILD)/$(REV)/4_global_place.odb
 place: $(BUILD)/$(REV)/5_place.odb
+cts: $(BUILD)/$(REV)/6_cts.odb $(BUILD)/$(REV)/reports/6_cts_clock_tree.txt
+groute: $(BUILD)/$(REV)/7_global_route.odb
+route: $(BUILD)/$(REV)/8_route.odb
+finish: $(BUILD)/$(REV)/final.gds
 
 file_list = $(or $(RTL_LIST),$(BUILD)/$(1)/files.f)
 LAYOUT_COMMON = flow/config.tcl $(SDC)
@@ -84,6 +88,44 @@ $(eval $(call stage_rules,2_power,$(BUILD)/%/1_floorplan.odb))
 $(eval $(call stage_rules,3_scan,$(BUILD)/%/2_power.odb))
 $(eval $(call stage_rules,4_global_place,$(BUILD)/%/3_scan.odb))
 $(eval $(call stage_rules,5_place,$(BUILD)/%/4_global_place.odb))
+
+# Clock tree, routing and fill, each stage timed at the slow and fast corners
+$(eval $(call stage_rules,6_cts,$(BUILD)/%/5_place.odb flow/report.tcl))
+$(eval $(call stage_rules,7_global_route,$(BUILD)/%/6_cts.odb flow/report.tcl))
+$(eval $(call stage_rules,8_route,$(BUILD)/%/7_global_route.odb flow/report.tcl))
+$(eval $(call stage_rules,9_finish,$(BUILD)/%/8_route.odb flow/report.tcl))
+
+# Clock skew and insertion delay behind the tree
+$(BUILD)/%/reports/6_cts_clock_tree.txt: $(BUILD)/%/6_cts.odb scripts/check_clock_tree.tcl
+	@echo "check: clock tree $*"
+	$(call run_logged,$(call check_clock_tree,$*),$(BUILD)/$*/logs/6_cts_clock_tree.log)
+	@grep -E '^(PASS|FAIL)|^clock-tree: .*(registers|port|macro)' $(BUILD)/$*/logs/6_cts_clock_tree.log | tee $@
+
+# Timing repair on the routed layout, with sign-off's parasitics where ECO_SPEF_DIR holds them.
+# Used only when sign-off finds a violation: `make eco` gives the final views from it.
+ECO_SPEF_DIR ?= $(BUILD)/signoff/$(REV)-slack/parasitics
+export ECO_SPEF_DIR
+$(eval $(call stage_rules,10_eco,$(BUILD)/%/9_finish.odb flow/report.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+eco:
+	@$(MAKE) --no-print-directory finish FINAL=10_eco
+
+# Final views and GDS, from the last stage
+FINAL ?= 9_finish
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The SRAM has no layout of its own: the GDS keeps it as an empty cell.
+GDS_ALLOW_EMPTY = fakeregfile_.*
+
+$(BUILD)/%/sums/final: $(BUILD)/%/$(FINAL).odb flow/merge_gds.py FORCE
+	$(call content_sum,$(GDS_MERGE_VERSION) final=$(FINAL))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/sums/final
+	@echo "layout: final views of $* from $(FINAL)"
+	@cp $(BUILD)/$*/$(FINAL).def $(BUILD)/$*/final.def
+	@cp $(BUILD)/$*/$(FINAL).v $(BUILD)/$*/final.v
+	$(call run_logged,$(call merge_gds,$*),$(BUILD)/$*/logs/final_gds.log)
+	@tail -1 $(BUILD)/$*/logs/final_gds.log
 
 # Simulation checks: scan shift on the stitched netlist, unknown outputs after reset on the RTL
 .PHONY: scan-shift scan-shift-broken reset-x reset-x-broken

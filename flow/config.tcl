@@ -15,15 +15,27 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 
-# Read the slow corner, cells first since the SRAM's Liberty is in ns
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Read the slow corner, or the corners that a stage names before it sources this file.
+# Cells come first, since the SRAM's Liberty is in ns. The SRAM has a typical view only,
+# so every corner takes that one.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty {*}$scene $platform/lib/NLDM/fakeregfile_32x46.lib
+}
 
 # Load the previous stage
 proc load_stage {name} {
@@ -34,10 +46,14 @@ proc load_stage {name} {
 
 # Read the functional constraints, with the scan enable left free
 # so that repair also sees the shift paths through the clock gates.
+# Behind the clock tree, port delays count from the registers' mean arrival.
 proc read_constraints {} {
   set ::env(SIGNOFF_MODE) func
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Set wire parasitics and barred cells
