@@ -74,5 +74,17 @@ run_case compare_moved 1 "die-area pins blockages macros" \
 run_case compare_truncated 2 "read" \
   python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/floorplan_truncated.def"
 
+# Clock tree, timed by openroad
+clock_tree() {
+  env CHECK_DEF="$cases/$1" SDC_FILE="$cases/clock_tree.sdc" BUILD_DIR="$logs/clock_tree" "${@:2}" \
+    openroad -no_splash -threads 4 -exit "$scripts/check_clock_tree.tcl"
+}
+run_case clock_tree_good 0 "" clock_tree clock_tree_good.def
+run_case clock_tree_skewed 1 "port-skew" clock_tree clock_tree_skewed.def
+run_case clock_tree_untreed 1 "tree" clock_tree clock_tree_untreed.def
+run_case clock_tree_skew_limit 1 "skew" clock_tree clock_tree_good.def SKEW_LIMIT_PS=0.05
+run_case clock_tree_skewed_relaxed 0 "" clock_tree clock_tree_skewed.def PORT_SKEW_PS=90
+run_case clock_tree_missing 2 "read" clock_tree no_such_file.def
+
 echo "check_scripts: $((count - failed)) of $count cases as expected, logs in $logs"
 [[ $failed == 0 ]]
