@@ -9,3 +9,11 @@ place,base,196864a,-46.6,-665.9,,,,,crossbar valid through the inverse; ahb_hrda
 place,final,196864a,-32.6,-157.2,,,,,ERRORS count registered and limit mark decided a cycle ahead
 place,base,344c8c4,1.8,0.0,,,,,ahb_hrdata from its register; crossbar valid from input readiness
 place,final,344c8c4,-19.3,-435.4,,,,,GRANTS counter add; compare finalists
+cts,base,3eb8d7b,4.7,0.0,5.4,,,13359.9,SS and FF corners; port buffers; SRAM clocks on the register tree; port registers within 17.7 ps of the mean
+groute,base,3eb8d7b,18.5,0.0,7.0,0,,13366.0,setup repaired to 15 ps; 4843 reserve tracks used over the east SRAM column
+route,base,3eb8d7b,25.3,0.0,5.7,0,0,13366.0,extracted; filled and merged to GDS
+signoff,base,3eb8d7b,31.5,0.0,5.5,,,,slack and electrical pass; worst u_walk.partial[15] to u_walk.total_hold[2]
+cts,final,3eb8d7b,-0.8,-1.4,5.0,,,14484.5,SS and FF corners; port buffers; SRAM clocks on the register tree; port registers within 10.8 ps of the mean
+groute,final,3eb8d7b,2.6,0.0,6.7,0,,14480.1,setup repaired to 15 ps; 4784 reserve tracks used over the east SRAM column
+route,final,3eb8d7b,26.1,0.0,5.7,0,0,14480.1,extracted; filled and merged to GDS
+signoff,final,3eb8d7b,35.4,0.0,5.4,,,,slack and electrical pass; worst u_walk.partial[43] to u_walk.total_hold[0]
