@@ -32,9 +32,8 @@ A 256-byte cell at 400 Gb/s lasts 5.12 ns. With a fabric speedup of 1.5 the sche
 decide once every 3.413 ns. Four cycles of 851 ps (1.175 GHz) give 3.404 ns, so one slot
 is four cycles and the match recurrence must close in exactly four.
 
-At the slow corner (SS, 0.63 V, 100 C) a cycle leaves about 700 ps for logic: 851 ps less
-25 ps of setup uncertainty, about 60 ps of clock-to-output and 20 ps of setup at the
-capturing flop, and 5% of derate on cells and wires.
+At the slow corner (SS, 0.63 V, 100 C) a cycle leaves about 690 ps of logic and wire
+delay between two flops, as the section Timing budget derives.
 
 .. list-table:: Slot pipeline
    :header-rows: 1
@@ -89,8 +88,8 @@ a reset are the AHB address-phase capture flops, which load at every edge with
 ``ahb_hready`` high and therefore settle while the bus is idle in reset, and wide data
 registers whose valid bit is reset.
 
-Units and sizes
----------------
+Units
+-----
 
 .. list-table::
    :header-rows: 1
@@ -132,4 +131,262 @@ Units and sizes
      - ``sch_sync``, ``sch_icg``
      -
 
-Measured cell counts by unit and the choice of G are recorded in the run records.
+Sizes
+-----
+
+G is 1. The rule is to come nearest 80,000 cells in the base revision, and the first
+synthesis gave 79,932 cells for G = 1 against 92,779 for G = 2 ("First synthesis and the
+choice of G", section Choice of G). A group costs about 13,000 cells, most of them in its
+two read ports on each of the 32 weight rows. The figures below are the synthesized cells
+at the RTL freeze, without the 32 SRAMs.
+
+======================================  ===========  ===========
+Unit                                    Base cells   Final cells
+======================================  ===========  ===========
+``sch_intake``, 32 instances            9,185        9,721
+``sch_qstate`` with ``sch_qram``, 32    16,211       16,401
+``sch_weights``                         27,748       27,576
+``sch_group``                           1,882        1,868
+``sch_walk``                            3,070        3,119
+``sch_compare``                         1,199        1,192
+``sch_match``                           8,170        5,673
+``sch_regs``                            2,023        2,390
+``sch_limit``                                        4,906
+``sch_sync`` and the top level          11,403       14,376
+Total                                   80,891       87,222
+Registers                               14,704       16,112
+======================================  ===========  ===========
+
+The limit rule adds 6,331 cells, 7.8% of the base revision, which matches the 8% of the
+requirements. The routed layouts hold 98,564 and 105,735 cells, since the clock tree, the
+port buffers and about 9,000 hold buffers come on top. SLVT cells are 4.6% and 4.4% of the
+synthesized cells, rise to 13.4% and 13.9% in placement, where timing-driven placement
+takes them freely, and fall to 8.0% and 7.7% after routing. The specification's ceiling is
+32%, and synthesis and every stage from the clock tree on stop when a netlist passes it.
+
+Timing budget
+-------------
+
+Every register is an ASAP7 scan flop, and 15,556 of the final revision's 16,112 are
+``SDFHx1_ASAP7_75t_L``. Its figures below are read from the SS LVT Liberty (0.63 V, 100 C) at a 40 ps clock slew, a 40 ps data slew and a
+load of 2.88 fF. The clock tree is built for a slew of at most 50 ps.
+
+==========================================  ==========
+Item                                        ps
+==========================================  ==========
+Clock period                                851.0
+Setup uncertainty                           25.0
+Clock to QN, 77.5 ps with the 5% derate     81.4
+Setup of D (30.2 ps at an 80 ps data slew)  23.0
+Left for logic and wires                    721.6
+Logic and wire delay before the 5% derate   687.3
+==========================================  ==========
+
+Port budgets count from the mean clock arrival at the registers. What a budget leaves
+inside the block holds the port buffer, the wire to the edge and any logic, and you get it
+by taking the budget, the uncertainty and the setup (inputs) or the clock to output
+(outputs) from the period.
+
+========================  =======  ==========  ==============
+Interface                 Dir      Budget ps   Inside ps
+========================  =======  ==========  ==============
+Intake link               in       425         378
+Egress backpressure       in       380         423
+AHB                       in       465         338
+Intake credit, grants     out      425         320
+Crossbar select           out      340         405
+AHB                       out      465         280
+========================  =======  ==========  ==============
+
+A port register that is clocked late by d ps gains d on an input path and loses d on an
+output path. The rule of the section Clock tree keeps d within 42.6 ps, and the routed trees
+reach 17.7 ps at most.
+
+The SRAM has a typical Liberty only (0.7 V, 25 C), so every corner reads its typical
+figures and the constraints derate its delays by 10% instead of 5%. Its read clock to output
+is 218 ps, 240 ps with the derate, which leaves 563 ps (536 ps before the logic's derate)
+from the read data to the next flop. Its address and data setup is 50 ps, which leaves
+695 ps on the paths into it. These figures are estimates until the SRAM has a view at SS.
+
+Latencies are counted in cycles:
+
+- The match recurrence closes in exactly 4 cycles, one slot.
+- An arrival at the pins in cycle c is read from the SRAM in cycle c+1, modified in c+2
+  and written with its new weight at the end of c+3. That is 3 cycles against the 5 of the
+  requirements, and the 2 spare cycles cover an AHB queue-state read that takes the read
+  port ahead of it and one notice waiting ahead of it in the FIFO.
+- An acknowledgement must reach the pins at most 7 cycles after its grant pulse in cycle c
+  for one grant per slot to be sustained ("Jiaxing-SCH interface", section Grant latency).
+  An acknowledgement in cycle c+7 is written back in cycle c+10, in time for the grant
+  decision of cycle c+11, which then sees 2 unacknowledged grants.
+
+Floorplan
+---------
+
+The die is a rectangle W wide and 1.25 W tall. The outline script adds the LEF area of every
+standard cell and macro of the final netlist, divides it by the specification's 58%, and
+solves (W - 2m)(1.25 W - 2m) for W with a core margin m of 1.08 um. W is then rounded up to
+a multiple of 0.432 um, which is 8 sites and 9 M5 tracks, so that 1.25 W is a whole number
+of 0.27 um rows.
+
+===============================  ============  ============
+Area                             Final         Base
+===============================  ============  ============
+Standard cells                   11,712.3 um2  10,776.8 um2
+32 SRAMs of 6.08 x 16.8 um       3,268.6 um2   3,268.6 um2
+Core, 143.856 x 180.360 um       25,945.9 um2  25,945.9 um2
+Utilization of the core          57.7%         54.1%
+===============================  ============  ============
+
+This gives a die of 146.016 x 182.520 um (26,650.8 um2) for both revisions. Placement adds
+scan flops, taps, tie cells and repair buffers, and the placed final revision fills 65% of
+the core.
+
+The monitor keep-out is 24 x 24 um, centred 0.35 W (51.106 um) from the west edge and at
+half the height (91.260 um), so it spans x = 39.106 to 63.106 um and y = 79.260 to
+103.260 um. It holds the chip's process and thermal monitor at the fabric hot spot. The
+floorplan script sets a placement blockage and routing obstructions on M1 to M4 over it,
+and cuts the 90 rows that cross it into a west and an east part, so that no rail runs
+through it. Wires and straps on M5 to M7 may cross it.
+
+The 32 SRAMs stand in four columns with 16 north and 16 south of the keep-out's band. Each
+group is 4 x 16.8 = 67.2 um tall and is centred in the 78.18 um between the keep-out and the
+core edge, at y = 108.768 um (north) and 6.576 um (south). Inputs run by rows from the
+north-west, so inputs 0 to 3 form the top row of the north group.
+
+=======  =========  ===========  ========================
+Column   x (um)     Orientation  Channel that its pins face
+=======  =========  ===========  ========================
+0        10.000     MY           16.08 to 28.08 um, east
+1        28.080     R0           16.08 to 28.08 um, west
+2        34.160     MY           40.24 to 52.24 um, east
+3        52.240     R0           40.24 to 52.24 um, west
+=======  =========  ===========  ========================
+
+Every pin of the macro lies on its west edge in R0, on M4. A column whose channel lies east
+is therefore placed MY and one whose channel lies west R0. A macro is never rotated, since
+that would turn its M4 pins onto an edge that the horizontal M4 tracks cannot reach. Each
+channel is 12 um wide and holds the queue-state logic of the two columns that face it, and a
+strip of 10 um west of column 0 is left for the intake registers. The M4 tracks lie at
+y = 0.012 + 0.048k um, and the macro's pin centres at 0.108 + 0.096k um from its origin, so
+the script rounds every macro's y to a multiple of 0.048 um and fails when any signal pin is
+off a track.
+
+===========  =====  =======  ========  =================================================
+Edge         Pins   Layers   Pitch     Order
+===========  =====  =======  ========  =================================================
+West         768    M4, M6   0.232 um  input 0 at the north, 24 pins per input
+East         224    M4, M6   0.799 um  output 0 at the north, 7 pins per output
+South        192    M5       0.742 um  input 0 at the west, 6 pins per input
+North        125    M5       1.143 um  each chain's scan pair at the head of its strip, AHB
+                                       pins between the pairs, ``clk``, ``rst_n`` and
+                                       ``scan_en`` near the middle
+===========  =====  =======  ========  =================================================
+
+The west edge carries every pin of the intake link. Each input has 24 (``in_valid``,
+``in_kind``, 5 of ``in_output``, 15 of ``in_pointer``, ``in_eop`` and ``in_credit``), so
+32 inputs give 768. The script spreads the pins of an edge evenly between points 2m from
+its ends, which on the west edge gives (182.520 - 4 x 1.08) / 767 = 0.232 um, or 4.8 M4
+tracks. Alternate pins go to M4 and M6, so that each layer has a pin every 0.465 um, about
+10 M4 or 7 M6 tracks, which leaves the router room to reach them. Every pin is snapped to a
+free track of its layer.
+
+Data flows from west to east. Notices enter on the west edge and pass the intake strip and
+the queue-state channels beside their SRAMs. The weight rows, the comparator tree and the
+match update take the space east of the SRAM columns. The grants leave on the south edge and
+the crossbar selects on the east edge, where the egress stops enter. The scripts fix the
+macros and pins alone, and the timing-driven placer arranges the logic between them.
+
+Power grid
+----------
+
+============  ==========  ========  ========  ==========================================
+Layer         Direction   Width     Pitch     Use
+============  ==========  ========  ========  ==========================================
+M1, M2        along rows  0.018 um  0.54 um   followpins on every cell rail
+M5            vertical    0.12 um   5.4 um    VDD and VSS straps, 0.072 um apart
+M6            horizontal  0.288 um  5.4 um    straps, 0.096 um apart
+M7            vertical    0.544 um  10.8 um   14 VDD and 14 VSS straps, the supply pins
+M5 on SRAMs   vertical    0.12 um   1.536 um  straps over each SRAM's M4 rails
+============  ==========  ========  ========  ==========================================
+
+The grid joins M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 cuts are placed
+at a 78 nm pitch, because the default via arrays break the V6 spacing rule. Over each SRAM a grid
+of its own joins the macro's M4 rails to M5 straps at the rails' pitch, and those to M6.
+Tap cells stand every 25 um, with end caps on every row and a halo of 1.0 x 1.08 um around
+each SRAM. The M7 straps run over the full height of the core and are the block's supply
+pins.
+
+The specification allows 3% static IR drop on each rail at the typical corner, 21 mV at
+0.7 V, with 1.5 mW assumed for each SRAM, 48 mW for all 32. The drop is counted from the M7
+straps. It has not yet been measured, and since the SRAM power is an assumption the result
+will be an estimate.
+
+Clock tree
+----------
+
+One tree is built for ``clk`` with BUFx4 to BUFx12f cells under a BUFx16f root, with a
+skew target of 25 ps and a slew limit of 50 ps, routed on M4 to M7 and priced on M5. Before the tree, the
+clock-tree stage puts a buffer on every data port and takes the SRAMs' ``rclk`` and
+``wclk`` off the clock net, since the tree builder would give the macros a tree of their
+own, clocked well before the flops. Once the tree stands, the stage traces the
+free-running tree from the port through buffers alone, so that no leaf sits behind a clock
+gate. Each SRAM then gets a BUFx12f at its clock pins, fed by the net that feeds the
+nearest leaf buffer, so that it is clocked with the flops around it.
+
+Port registers are those that take an input port's data or drive an output port. Their
+clock arrival must stay within the larger of 5% of the period and 30 ps of the registers'
+mean, which is 42.6 ps. The clock tree check measures it after the tree, midway between
+early and late ("First route of both revisions", section Clock tree):
+
+========  ======  ==============  =========  ===================  ===================
+Revision  Corner  Mean insertion  Skew, all  Furthest port        Furthest SRAM
+                                  registers  register from mean   clock pin from mean
+========  ======  ==============  =========  ===================  ===================
+base      SS      256.6 ps        28.8 ps    17.7 ps              16.5 ps
+base      FF      153.3 ps        24.0 ps    13.0 ps              13.2 ps
+final     SS      246.0 ps        24.7 ps    10.8 ps              14.8 ps
+final     FF      150.3 ps        19.5 ps    7.1 ps               8.8 ps
+========  ======  ==============  =========  ===================  ===================
+
+The SRAM clock pins are timed with the macro's typical load, so their figures are
+estimates.
+
+Scan
+----
+
+After the power grid, every flop is swapped for the scan flop of the same size and
+threshold, and its scan enable is tied to ``scan_en``. After the first global placement the
+flops are split into 16 strips of equal count from west to east. Each chain runs south
+through the west half of its strip and back north through the east half, so that both its
+ends lie near its pins on the north edge. The two stages of the reset synchronizer stay next
+to each other in one chain, first stage first.
+
+========  ===============  ==================  ==================
+Revision  Chains           Flops per chain     Shift of one load
+========  ===============  ==================  ==================
+base      16               919                 9.19 us
+final     16               1,007               10.07 us
+========  ===============  ==================  ==================
+
+The lengths are those of ``build/REV/reports/scan_chains.txt``. ASAP7 scan flops have only
+a QN output, so each link runs from QN to the next SI and the data is inverted at every
+flop. A test pattern generator must follow that polarity. The last flop of chain k drives
+``scan_out[k]`` through a buffer. The SRAMs are not in scan. In ``shift`` the clock is
+10 ns (100 MHz), ``scan_en`` is left free so that the clock gates pass the clock, and every
+port has 40% of the period. Hold between flops behind different clock gates is timed and
+repaired there, and the scan links take most of the hold buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 344c8c4. With the final revision's cells at that commit, 58%
+utilization gives a die of 146.016 x 182.520 um, 26,650.8 um2, and a core of
+143.856 x 180.360 um. The final DEF gives it as ``DIEAREA ( 0 0 ) ( 146016 182520 )`` with
+1,000 units per um. The base revision uses the same die at 54.1%, and a comparison of the
+two final DEF files checks that die, pins, keep-out and macros agree.
+
+At 58% the core holds 15,048.6 um2 of cells and macros, 67.7 um2 more than the frozen final
+netlist. A later change that adds more would widen the die by a step of 0.432 um, so the die
+is then kept and the utilization rises instead. Every later RTL change needs a reason from
+a report, a review or a failing test, and its run record names it.

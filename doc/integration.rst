@@ -1,0 +1,199 @@
+Jiaxing-SCH integration notes
+=============================
+
+Jiaxing-SCH is the central crossbar scheduler of the 32-port cell switch. It is one flat
+ASAP7 block of 146.016 x 182.520 um with 32 queue-state SRAMs inside, clocked by one clock
+of 851 ps, and it is delivered in two revisions, ``base`` and ``final``, on the same die
+with the same pins, keep-out and macro placements. These notes give what you need to place
+it in the chip. The behaviour at its ports is specified in "Jiaxing-SCH interface", and the
+sizes and margins behind the layout are derived in "Jiaxing-SCH plan".
+
+Hand-off views
+--------------
+
+``make finish REV=base`` and ``make finish REV=final`` build the layout views of each
+revision in ``build/REV/``. When sign-off calls for a repair on the routed layout,
+``make eco REV=REV`` writes the same views from the repaired layout.
+
+=====================  =================================  ===========================
+View                   Where                              State
+=====================  =================================  ===========================
+GDS                    ``build/REV/final.gds``            built
+DEF                    ``build/REV/final.def``            built
+Netlist                ``build/REV/final.v``              built, without taps and fill
+SPEF                   ``build/REV/9_finish.spef``        built by the finish stage,
+                       (``10_eco.spef`` after a repair)   no target of its own
+SDC                    ``constraints/jiaxing_sch.sdc``    source only, not yet written
+                                                          out for the chip
+LEF abstract           none                               not built yet
+Liberty timing model   none                               not built yet
+=====================  =================================  ===========================
+
+The platform has no layout for the SRAM, so the GDS holds ``fakeregfile_32x46`` as an
+empty cell and you must merge the macro's own layout at chip level. The netlist contains the
+scan chains, the clock tree and the port buffers. The SPEF is one extraction with the
+platform's rules, read at both the SS and FF corners. The constraints pick their mode from
+the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``) and take the mean clock
+arrival at the registers from a helper of the sign-off installation, so they do not yet
+stand alone. The Makefile has no target for the LEF abstract or the Liberty model yet.
+
+The current layouts pass sign-off's timing and electrical checks. Its routing, DRC, LVS,
+IR-drop and power checks have not been run on them yet ("First route of both revisions").
+
+Pins and edges
+--------------
+
+Every signal pin sits on the die boundary. The block routes on M1 to M7 only, so you can
+route over it from M8 up.
+
+=====  ==========================================  =====  ======  ========
+Edge   Ports                                       Pins   Layer   Pitch
+=====  ==========================================  =====  ======  ========
+West   intake link, input 0 at the north           768    M4, M6  0.232 um
+East   crossbar select and ``eg_stop``, output 0   224    M4, M6  0.799 um
+       at the north
+South  grants, input 0 at the west                 192    M5      0.742 um
+North  AHB, ``clk``, ``rst_n``, ``scan_en``, and   125    M5      1.143 um
+       ``scan_in[k]`` with ``scan_out[k]``
+=====  ==========================================  =====  ======  ========
+
+On the west and east edges the pins alternate between M4 and M6. Each input's 24 intake
+pins, and each output's 7 crossbar and egress pins, lie together in bit order. The
+positions are fixed by the floorplan script and are the same in both revisions.
+
+Power
+-----
+
+The supply pins are vertical M7 straps over the full height of the core, 14 for VDD and 14
+for VSS. Each is 0.544 um wide, the straps repeat every 10.8 um, and the VSS strap of each
+pair is 0.768 um west of its VDD strap.
+
+=======  ===========================  ==================
+Net      Strap centres (um)           Layer and width
+=======  ===========================  ==================
+VDD      3.848 + 10.8k, k = 0 to 13   M7, 0.544 um
+VSS      3.080 + 10.8k, k = 0 to 13   M7, 0.544 um
+=======  ===========================  ==================
+
+The block takes 3% of the supply as its own static IR drop on each rail, 21 mV at 0.7 V,
+counted from these straps down to the cells, with 1.5 mW assumed for each SRAM. The drop in
+the chip's grid up to the straps adds to it, so your budget for the chip must leave the
+block its 21 mV. The block's drop and power have not been measured yet.
+
+Clock
+-----
+
+``clk`` is the only clock. Every flop and both clock pins of every SRAM are on one tree
+from the port.
+
+=========  ========  ==================  ================
+Mode       Period    Setup uncertainty   Hold uncertainty
+=========  ========  ==================  ================
+function   851 ps    25 ps               8 ps
+shift      10 ns     25 ps               8 ps
+=========  ========  ==================  ================
+
+Every port budget counts from the mean clock arrival at the registers, not from the pin.
+You must therefore balance the block's insertion delay against the logic it talks to. The
+routed trees measure as follows.
+
+========  ===============  ===============  ===============
+Revision  SS mean          TT mean          FF mean
+========  ===============  ===============  ===============
+base      256.6 ps         190.3 ps         153.3 ps
+final     246.0 ps         184.5 ps         150.3 ps
+========  ===============  ===============  ===============
+
+The registers spread by at most 28.8 ps about the mean at SS, and the port registers by at
+most 17.7 ps. Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded
+with 4 fF.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin, and the block synchronizes it in two
+flops. You may assert and release it at any time, with ``clk`` running. Keep it low for at
+least 3 rising edges of ``clk``, so that the reset reaches every flop. The outputs can still
+change for 2 cycles after ``rst_n`` is first sampled low. The first cycle of normal
+operation, cycle 0, starts at the second rising edge at which ``rst_n`` is sampled high.
+From cycle 0 to cycle 31 every SRAM is cleared, intake notices are ignored until cycle 32,
+and the intake credits come back in cycles 32 to 35.
+
+Inside the block ``rst_n`` is bound to 386 ps from the pin to the first synchronizer stage.
+
+AHB bus
+-------
+
+The slave is AHB-Lite with 32-bit data and 16-bit addresses, on ``clk``. It performs word
+transfers to aligned addresses and answers others with ERROR. Register writes take no wait
+state, register reads one, and queue-state reads 2 to 10.
+
+- ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 in reset whenever no transfer is pending.
+- The interconnect must drive ``ahb_hready`` high once ``rst_n`` is low, as an AHB
+  interconnect reset with the block does. A transfer in flight is then dropped and the
+  slave samples IDLE.
+- An address phase sampled in reset is held with ``ahb_hreadyout`` low and performed in
+  cycle 0, so a write issued as reset ends is not lost.
+- A queue-state read whose data phase starts in cycles 0 to 31 gets ERROR, since the SRAMs
+  are being cleared.
+
+Inputs and outputs have 465 ps of the cycle outside the block.
+
+Ingress ports
+-------------
+
+Each ingress port drives one intake link and must keep these rules
+("Jiaxing-SCH interface", sections Reset and start-up, Link protocol and Grant latency):
+
+- It sends a notice only while it holds a credit. It gets one credit in every cycle with
+  ``in_credit[i]`` high and spends one in every cycle with ``in_valid[i]`` high. The block
+  does not check this, and a notice without a credit can overwrite another.
+- After reset it holds no credit, and it sends its first notice only once it holds all four
+  start-up credits, in cycle 36 or later.
+- It sends departure acknowledgements in grant order, each at most 7 cycles after its grant
+  pulse, to keep one grant per slot on a busy queue. Every notice ahead of it in the block's
+  FIFO takes one cycle of that.
+- The same ``rst_n`` resets it. Its credits go to 0, its notice and grant bookkeeping is
+  cleared, and it sends no acknowledgement of a grant made before the reset.
+
+The intake inputs and ``in_credit`` have 425 ps outside the block, and the grants 425 ps.
+
+Egress and crossbar
+-------------------
+
+The block samples ``eg_stop[j]`` once a slot, at the edge that ends phase 3. A stop raised
+in phase 3 of slot s still lets the grant of slot s+1 use output j and holds back those of
+slot s+2, so the egress must take one more cell after it raises the stop. Hold ``eg_stop``
+for a whole slot, since its value in phases 0 to 2 is never seen. Its input budget is
+380 ps.
+
+``xbar_valid`` is a pulse in phase 1 of a slot, and ``xbar_input`` holds from phase 1 to
+phase 0 of the next slot. The crossbar must abut the east edge, since these outputs leave
+only 340 ps outside the block.
+
+Scan
+----
+
+Every flop is a scan flop. The SRAMs are not in scan.
+
+========  ======  ===============  ===================================
+Revision  Chains  Flops per chain  Shift of one load at 100 MHz
+========  ======  ===============  ===================================
+base      16      919              9.19 us
+final     16      1,007            10.07 us
+========  ======  ===============  ===================================
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the two pins stand side by side on
+the north edge. Every flop inverts the data as it passes, because ASAP7 scan flops have only
+a QN output, and the chain order and lengths are listed in
+``build/REV/reports/scan_chains.txt``. Shift at 100 MHz (10 ns) with ``scan_en`` high, and
+hold ``scan_en`` at 0 in functional operation, where capture runs at 851 ps.
+
+Monitor keep-out
+----------------
+
+A 24 x 24 um area from (39.106, 79.260) to (63.106, 103.260) um is kept for the chip's
+process and thermal monitor. It holds no cells of the block and no routing on M1 to M4, and
+no cell row or rail runs through it. The block's own M5 to M7 straps and wires do cross it,
+so the monitor's supply and signals must reach it on tracks that you agree with the block,
+which reserves none today.
