@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 RTL_LIST ?=
 SDC = constraints/jiaxing_sch.sdc
-OUTLINE ?= $(BUILD)/final/outline.tcl
+OUTLINE ?= flow/die.tcl
 G ?=
 LEAK_PRICE ?=
 
@@ -18,7 +18,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/$(REV)/synth.v
-outline: $(OUTLINE)
+outline: $(BUILD)/final/outline.tcl
 floorplan: $(BUILD)/$(REV)/1_floorplan.odb
 power: $(BUILD)/$(REV)/2_power.odb
 scan: $(BUILD)/$(REV)/3_scan.odb
