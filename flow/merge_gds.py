@@ -16,12 +16,18 @@ if missing:
     sys.exit(2)
 
 # Read the DEF with the platform's layer map.
-# The technology LEF is named by its full path, since the map's own path counts from the DEF's folder
-# and the vias would be lost without a warning that stops the run.
+# The LEFs are named by their full paths, since the map's own paths count from the DEF's folder
+# and the vias would be lost without a warning that stops the run. The cells' LEFs give their
+# sizes, without which a mirrored cell lands one cell width away from its place.
 technology = db.Technology()
 technology.load(f'{settings["platform"]}/KLayout/asap7.lyt')
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [f'{settings["platform"]}/lef/asap7_tech_1x_201209.lef']
+options.lefdef_config.lef_files = [
+    f'{settings["platform"]}/lef/asap7_tech_1x_201209.lef',
+    f'{settings["platform"]}/lef/asap7sc7p5t_28_L_1x_220121a.lef',
+    f'{settings["platform"]}/lef/asap7sc7p5t_28_SL_1x_220121a.lef',
+    f'{settings["platform"]}/lef/fakeregfile_32x46.lef',
+]
 layout = db.Layout()
 print(f'merge-gds: reading {settings["def"]}')
 layout.read(settings['def'], options)
