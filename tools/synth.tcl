@@ -1,7 +1,7 @@
 # Synthesis of jiaxing_sch
 
 # Read the settings, given as key=value words
-set options [dict create threads 8 groups "" leak_price 0.04 slvt_max 0.32]
+set options [dict create threads 8 groups "" leak_price 0.04 slvt_max 0.32 stages ""]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "synth.tcl: expected key=value, found '$word'"
@@ -85,7 +85,12 @@ link_design jiaxing_sch
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# Keep the inner stages for the equivalence check when asked; the netlist is the same
+if {$stages ne ""} {
+  synthesize -stages $stages
+} else {
+  synthesize
+}
 write_netlist -flat -paths $out_dir/synth.v
 
 # Report

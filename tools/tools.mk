@@ -23,3 +23,4 @@ GDS_MERGE_VERSION := $(shell klayout -v 2>/dev/null)
 merge_gds = $(GDS_MERGE) -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds -rd platform=$(PLATFORM) -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)'
 
 include tools/sim.mk
+include tools/equiv.mk
