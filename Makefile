@@ -158,6 +158,30 @@ reset-x-broken: $(call file_list,$(REV))
 	python3 tests/cases/remove_match_reset.py $(call file_list,$(REV)) $(BUILD)/reset_x/$(REV)/broken
 	$(call expect_failure,$(call reset_x,$(REV),$(BUILD)/reset_x/$(REV)/broken/files.f,$(BUILD)/reset_x/$(REV)/broken),$(BUILD)/reset_x/$(REV)/broken/check.log,reset_x: FAIL: gnt_output has)
 
+# Equivalence of the final netlist with the RTL, with scan_en held low and the scan outputs left out
+.PHONY: equiv equiv-broken
+EQUIV_NETLIST ?= $(BUILD)/$(REV)/final.v
+
+# Synthesis again for the proof's stages, on the same inputs as the netlist's
+$(BUILD)/eq/%/sums/stages: $$(call file_list,$$*) $(SDC) tools/synth.tcl FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTHESIS_VERSION) rev=$* G=$(G) leak=$(LEAK_PRICE)'; sha256sum $(filter-out FORCE,$^) $$(sed -e 's/#.*//' $<); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(call equiv_stages,%): $(BUILD)/eq/%/sums/stages
+	@echo "synthesis: $* with its stages"
+	@rm -rf $(dir $(call equiv_stages,$*))
+	$(call run_logged,$(call synthesize_stages,$*),$(BUILD)/eq/$*/logs/synth.log)
+	@cmp -s $(BUILD)/eq/$*/synth/synth.v $(BUILD)/$*/synth.v || echo "synthesis: note: the netlist differs from $(BUILD)/$*/synth.v"
+
+equiv: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
+	$(call equivalence,$(REV),$(EQUIV_NETLIST),final)
+
+# The same proof on a copy of the netlist with one gate miswired, which must end as not equivalent
+equiv-broken: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
+	python3 tests/cases/swap_gate_inputs.py $(EQUIV_NETLIST) $(BUILD)/eq/$(REV)/broken.v
+	$(call expect_failure,$(call equivalence,$(REV),$(BUILD)/eq/$(REV)/broken.v,broken),$(BUILD)/eq/$(REV)/broken.log,equiv: FAIL: not equivalent (exit 1))
+
 # Continuous integration
 .PHONY: ci
 ci:

@@ -64,10 +64,20 @@ for revision in final base; do
   run "floorplan-$revision" python3 scripts/check_floorplan.py "$build/$revision/5_place.def" --rev "$revision"
   run "vt-mix-$revision" python3 scripts/check_vt_mix.py "$build/$revision/5_place.def"
   signoff_step "early-$revision" "$revision" --early "$build/$revision/5_place.def"
-  run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build"
+  run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/scan/$revision/5_place.v"
 done
-run scan-shift-broken make scan-shift-broken REV=final BUILD="$build"
+run scan-shift-broken make scan-shift-broken REV=final BUILD="$build" SCAN_NETLIST="$build/scan/final/5_place.v"
 run compare-revisions python3 scripts/compare_revisions.py "$build/base/5_place.def" "$build/final/5_place.def"
+
+# Clock tree with its check, routing and the final views, then the routed netlist against the RTL and its scan chains
+for revision in final base; do
+  run "cts-$revision" make cts REV="$revision" BUILD="$build"
+  run "finish-$revision" make finish REV="$revision" BUILD="$build"
+  run "routed-$revision" python3 scripts/check_routed.py "$build/$revision" --rev "$revision"
+  run "equiv-$revision" make equiv REV="$revision" BUILD="$build"
+  run "scan-shift-routed-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
+done
+run equiv-broken make equiv-broken REV=final BUILD="$build"
 
 if [ $failed -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -86,5 +86,15 @@ run_case clock_tree_skew_limit 1 "skew" clock_tree clock_tree_good.def SKEW_LIMI
 run_case clock_tree_skewed_relaxed 0 "" clock_tree clock_tree_skewed.def PORT_SKEW_PS=90
 run_case clock_tree_missing 2 "read" clock_tree no_such_file.def
 
+# Routing violations and slack of a routed layout, with and without pending rows
+routed() {
+  python3 "$scripts/check_routed.py" "$cases/$1" --rev "$2" --pending "$cases/${3:-no_pending.txt}"
+}
+run_case routed_good 0 "" routed routed_good base
+run_case routed_violations 1 "routing slack" routed routed_violations base
+run_case routed_violations_pending 0 "" routed routed_violations base routed_pending.txt
+run_case routed_missing_figure 2 "read" routed routed_missing base
+run_case routed_other_revision 2 "read" routed routed_good final
+
 echo "check_scripts: $((count - failed)) of $count cases as expected, logs in $logs"
 [[ $failed == 0 ]]

@@ -38,6 +38,8 @@ ASAP7 platform under `$FLOW_HOME`.
 |---|---|
 | `make synth REV=base` | synthesized netlist in `build/base/` |
 | `make place REV=final` | placed database and DEF |
+| `make finish REV=final` | routed layout, final netlist, DEF and GDS |
+| `make equiv REV=final` | proof that the final netlist equals the RTL, with scan held off |
 | `make scan-shift REV=final` | scan shift through every chain of the placed netlist |
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
 | `make ci` | the CI checks |
