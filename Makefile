@@ -194,3 +194,7 @@ picture: $(BUILD)/$(REV)/$(PICTURE_STAGE).def
 	@mkdir -p $(BUILD)/pictures doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).log 2>&1
 	convert $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png -resize 480x -colors 64 doc/images/$(REV)_$(PICTURE_STAGE).png
+
+# Floorplan DEF, for the check of the starting utilization
+$(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb flow/floorplan_def.tcl
+	$(call run_logged,$(call lay_out,$*,floorplan_def),$(BUILD)/$*/logs/floorplan_def.log)

@@ -32,9 +32,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts by 78 nm, since the default arrays break the V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Join each SRAM's M4 rails with M5 straps at the rails' pitch
+# Join each SRAM's M4 rails with wide M5 straps at half the rails' pitch.
+# Each SRAM draws 1.5 mW through its rails, and with four narrow straps the cuts next to
+# the macro's pins alone dropped 28 mV, over the 21 mV of the specification's 3%.
 define_pdn_grid -name sram -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.648 -pitch 1.536 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.168 -pitch 0.768 -offset 0.12
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

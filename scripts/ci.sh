@@ -61,7 +61,9 @@ done
 # Layout through placement, the floorplan targets and the early sign-off
 for revision in final base; do
   run "place-$revision" make place REV="$revision" BUILD="$build"
-  run "floorplan-$revision" python3 scripts/check_floorplan.py "$build/$revision/5_place.def" --rev "$revision"
+  run "floorplan-def-$revision" make "$build/$revision/1_floorplan.def" REV="$revision" BUILD="$build"
+  run "utilization-$revision" python3 scripts/check_floorplan.py "$build/$revision/1_floorplan.def" --rev "$revision" --only aspect,utilization
+  run "floorplan-$revision" python3 scripts/check_floorplan.py "$build/$revision/5_place.def" --rev "$revision" --skip utilization
   run "vt-mix-$revision" python3 scripts/check_vt_mix.py "$build/$revision/5_place.def"
   signoff_step "early-$revision" "$revision" --early "$build/$revision/5_place.def"
   run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/scan/$revision/5_place.v"
