@@ -39,9 +39,9 @@ signoff_step() {
     --out "$build/signoff/ci-$name" "$@"
 }
 
-# Function: lock, design and testbench of both revisions
+# Function: lock, design, testbench and coverage of both revisions
 for revision in base final; do
-  signoff_step "function-$revision" "$revision" --only lock,design,bench
+  signoff_step "function-$revision" "$revision" --only lock,design,bench,coverage
 done
 
 # Mutants of both revisions
