@@ -34,7 +34,7 @@ First review
      - serious
      - No throttle. Grants continue from the unmasked weight, and the mask holds only
        until pi(i) changes.
-     - ``limit``: limits 1, 8 and 65,535, packets of 1 and 36 cells, at least 0.665
+     - ``limit_rate``: limits 1, 8 and 65,535, packets of 1 and 36 cells, at least 0.665
        cells per slot
    * - R3
      - Final revision, limit 2. An end-of-packet acknowledgement of an unmarked cell
@@ -43,27 +43,28 @@ First review
      - serious
      - Mark grants issued once the count reaches the limit. Fire only on an end-of-packet
        acknowledgement of a marked grant whose output is pi(i).
-     - ``limit``: both sequences as directed cases
+     - ``limit_order``: both sequences as directed cases
    * - R4
      - Subtracting unacknowledged grants from scoring weights makes a heavy queue look
        lighter, so the match flaps between two outputs every few slots.
      - serious
      - Scoring reads the stored weights. The subtraction is used by the grant test alone.
-     - ``flap``: the match holds; every run compares the match with the model every slot
+     - ``latency``: inputs 0 and 1 paired every slot, the match holds for 30 slots; every
+       run compares the match with the model every slot
    * - R5
      - The platform's SRAM model ORs each write into the old word, so a departure from
        count 2 stores 3, and the sweep leaves an unknown array unknown.
      - serious
      - A project-written model with whole-word replace writes, named as the macro's model
        for sign-off. The write mask is tied high.
-     - every run; gate-level runs from random starts in sign-off
+     - every run, from an unknown start; gate-level runs from random starts in sign-off
    * - R6
      - A weight row's clock gate opens only on a write, so a row never sees its
        synchronous reset and keeps stale weights after power-up.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable.
-     - four-state reset run (no control output unknown after reset); gate-level runs
-       from random starts
+     - ``make reset-x`` (no control output unknown after reset, with a bad case that must
+       fail); gate-level runs from random starts
    * - R7
      - As first staged, cycle 3 held the gains, a rotation and a 32-term sum, and cycle 4
        a 97-input tree and the match write: about 3.1 ns of work in 3.0 ns.
@@ -92,15 +93,14 @@ First review
        entry returns the old entry.
      - minor
      - The SRAM wrapper compares the addresses and returns the write data on a match.
-     - ``ahb``: a read meeting a write-back; ``basic``: three back-to-back notices to one
-       queue
+     - ``registers``: a read meeting a write-back, and back-to-back notices to one queue
    * - R11
      - All pins of the SRAM lie on its west edge in R0, so an R0 macro in a column whose
        channel lies east faces the wrong way.
      - minor
      - MY where the channel lies east, R0 where it lies west, and each macro set in y on
        the M4 tracks.
-     - the floorplan check of macro orientation against channel side
+     - the floorplan check of macro orientation against channel side (``make ci``)
 
 Second review
 -------------
@@ -129,7 +129,8 @@ Second review
      - serious
      - Clear every mark in input i's list of unacknowledged grants whenever pi(i) changes,
        keeping the entries for the grant test.
-     - ``limit``: the pair moves away and back, and the rule must not fire early
+     - ``limit_order``: input 3 on output 7 with limit 100, the pair moves away and back,
+       and the rule must not fire for 60 slots
    * - S3
      - A NONSEQ write in the first cycle after ``rst_n`` rises is answered OKAY while the
        slave is still in reset, and is lost.
