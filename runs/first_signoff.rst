@@ -63,5 +63,6 @@ Not run
 
 The final revision has not yet had a whole run. Its slack and electrical checks passed
 on the first route (see the route record) and its drop passed after the strap change.
-The decks have not yet run on a GDS from the mended merge. The open items stand in
+With the mended merge its GDS passed drc (3 of 3 items, the deck with no marker beyond a
+stock block's) and lvs (7 of 7) in ``--only drc,lvs`` at c29e5f2. The open items stand in
 ``signoff/pending``.

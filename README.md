@@ -25,7 +25,7 @@ The SRAM columns lie west of centre, the monitor keep-out at mid-height between 
 **Not signed off.** The RTL is frozen at 344c8c4 with G = 1 and a die of 146.016 x
 182.520 um (26,650.8 um2). Both revisions are routed to GDS with no router violation. The
 base revision has had one whole sign-off run (SIGNOFF FAIL, six checks), and the final
-revision the slack, electrical and drop checks only. Every open item stands in
+revision the slack, electrical, drop, DRC and LVS checks only. Every open item stands in
 `signoff/pending` with its figure.
 
 | Target | Requirement | Base | Final | Run, commit |
@@ -40,7 +40,7 @@ revision the slack, electrical and drop checks only. Every open item stands in
 | Static IR drop (TT) | at most 3% | 4.01% (open) | 2.72% | sign-off ir, 70b7af3 / c29e5f2 |
 | Port registers from the mean clock arrival | 30 ps | 17.7 ps | 10.8 ps | clock tree check, 3eb8d7b |
 | Router violations, overflow | 0 | 0, 0 | 0, 0 | `runs/first_route.rst`, 3eb8d7b |
-| DRC and LVS | clean | fail (open) | not run | sign-off, 70b7af3 |
+| DRC and LVS | clean | fail (open) | pass | sign-off drc and lvs, 70b7af3 / c29e5f2 |
 | RTL lines and branches covered | 90% | | 100%, 99.6% | sign-off coverage, c79ece9 |
 | Mutants caught | 26 of 30, 14 of 20 | pass | pass | sign-off mutants, 70b7af3 |
 | Routed netlist against the RTL | equal | proved | proved | `make equiv`, 239e14e |
@@ -48,8 +48,8 @@ revision the slack, electrical and drop checks only. Every open item stands in
 Open items, each in `signoff/pending`:
 
 - DRC and LVS of the base run failed because the GDS merge placed every mirrored cell one
-  cell width off its place. The merge was mended in d3e1faa, and the decks have not yet
-  passed on a mended GDS.
+  cell width off its place. The merge was mended in d3e1faa. The final revision's GDS
+  then passed both, and the base revision's is not yet checked again.
 - The base revision's drop was 4.01% at the SRAM pins before the SRAM straps were widened
   in c29e5f2. The final revision measured 2.72% after the change, and the base revision
   is not yet measured again.
