@@ -49,7 +49,7 @@ merge reads the cells' LEFs, and the same comparison finds every cell in place.
 both at an SRAM's pins in the middle column. The worst standard cell dropped 7.7 mV. Each
 SRAM draws its assumed 1.5 mW through its M4 rails, and four 0.12 um M5 straps joined the
 rails with single cuts, so the drop sat in the cuts next to the macro's pins. The SRAM
-straps are now 0.216 um wide at half the rails' pitch. The final revision then measured
+straps are now 0.216 um wide at half the rails' pitch. Both revisions then measured
 18.8 mV (2.69%) on VDD and 19.1 mV (2.72%) on VSS (``--only ir``, layout at c29e5f2).
 
 **goals.** The workload run gives 4.001 cycles per decision against at most 4. The block

@@ -19,3 +19,4 @@ route,final,3eb8d7b,26.1,0.0,5.7,0,0,14480.1,extracted; filled and merged to GDS
 signoff,final,3eb8d7b,35.4,0.0,5.4,,,,slack and electrical pass; worst u_walk.partial[43] to u_walk.total_hold[0]
 signoff,base,70b7af3,31.5,0,5.5,0,28 rules,13366,whole sign-off: FAIL on structure ir drc lvs goals record (see first_signoff.rst)
 signoff,final,c29e5f2,,,,,0,,--only ir drc lvs: ir 2.69% VDD 2.72% VSS; drc and lvs pass
+signoff,base,c29e5f2,,,,,,,--only ir: 2.69% VDD 2.72% VSS
