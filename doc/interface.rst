@@ -120,7 +120,8 @@ The reset does the following:
 - ``rst_n`` must be low for at least 3 rising edges, so that the reset reaches every flop
   through the synchronizer. The outputs can still change for 2 cycles after ``rst_n`` is
   first sampled low.
-- ``gnt_valid`` and ``xbar_valid`` are 0 in reset. Slots run from cycle 0 (cycle 4t is the
+- ``gnt_valid`` and ``xbar_valid`` are 0 in reset, and ``gnt_output`` and ``xbar_input``
+  show the identity in reset and in cycle 0. Slots run from cycle 0 (cycle 4t is the
   first cycle of slot t), but no grant can be made during the sweep because every weight
   is 0.
 
@@ -374,7 +375,8 @@ Responses
   value in the first data-phase cycle, so it includes every write that committed before
   that cycle.
 - ``ahb_hrdata`` is 0 in every cycle except the last cycle of a read's data phase, and
-  ``ahb_hresp`` is 0 except in an ERROR response.
+  in both cycles of an ERROR response. ``ahb_hresp`` is 0 except in an ERROR response.
+  Register bits above a register's fields read 0.
 - A queue-state read has wait states (see Queue-state reads).
 - A transfer with ``hsize`` other than 2 or an address not aligned to a word, and a
   queue-state read while the sweep runs (its data phase
