@@ -14,6 +14,10 @@ synthesize = $(SYNTHESIZE) rev=$(1) files=$(call file_list,$(1)) sdc=$(SDC) out=
 # lay_out REV STAGE: one stage script of flow/ on BUILD/REV
 lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) $(LAYOUT) flow/$(2).tcl
 
+# write_view REV KIND MODE CORNER: one hand-off view of the last stage, in a session of its own
+VIEW_THREADS ?= 2
+write_view = REV=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC) FLOW_DIR=flow THREADS=$(VIEW_THREADS) FINAL=$(FINAL) VIEW_DIR=$(BUILD)/$(1)/views VIEW_KIND=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) laypnr -threads $(VIEW_THREADS) -exit flow/views.tcl
+
 # check_clock_tree REV: skew and insertion delay behind the tree, timed by laypnr
 check_clock_tree = CHECK_DEF=$(BUILD)/$(1)/6_cts.def SDC_FILE=$(SDC) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) scripts/check_clock_tree.tcl
 
