@@ -127,6 +127,42 @@ $(BUILD)/%/final.gds: $(BUILD)/%/sums/final
 	$(call run_logged,$(call merge_gds,$*),$(BUILD)/$*/logs/final_gds.log)
 	@tail -1 $(BUILD)/$*/logs/final_gds.log
 
+# Hand-off views: a timing model for each mode and corner, constraints by mode, the abstract,
+# and copies of the netlist, parasitics and GDS
+.PHONY: views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typical fast
+VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),jiaxing_sch_$(mode)_$(corner).lib) jiaxing_sch_$(mode).sdc) \
+  jiaxing_sch.lef jiaxing_sch.v jiaxing_sch.spef jiaxing_sch.gds
+views: $(addprefix $(BUILD)/$(REV)/views/,$(VIEWS))
+
+define model_rule
+$(BUILD)/%/views/jiaxing_sch_$(1)_$(2).lib: $(BUILD)/%/final.gds flow/views.tcl $$(LAYOUT_COMMON)
+	@echo "views: $(1) timing model of $$* at the $(2) corner"
+	$$(call run_logged,$$(call write_view,$$*,lib,$(1),$(2)),$(BUILD)/$$*/logs/views_$(1)_$(2).log)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+$(BUILD)/%/views/jiaxing_sch_func.sdc $(BUILD)/%/views/jiaxing_sch.lef &: $(BUILD)/%/final.gds flow/views.tcl $(LAYOUT_COMMON)
+	@echo "views: func constraints and abstract of $*"
+	$(call run_logged,$(call write_view,$*,sdc,func,slow),$(BUILD)/$*/logs/views_func_sdc.log)
+
+$(BUILD)/%/views/jiaxing_sch_shift.sdc: $(BUILD)/%/final.gds flow/views.tcl $(LAYOUT_COMMON)
+	@echo "views: shift constraints of $*"
+	$(call run_logged,$(call write_view,$*,sdc,shift,slow),$(BUILD)/$*/logs/views_shift_sdc.log)
+
+$(BUILD)/%/views/jiaxing_sch.v: $(BUILD)/%/final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/final.v $@
+
+$(BUILD)/%/views/jiaxing_sch.spef: $(BUILD)/%/final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/$(FINAL).spef $@
+
+$(BUILD)/%/views/jiaxing_sch.gds: $(BUILD)/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Simulation checks: scan shift on the stitched netlist, unknown outputs after reset on the RTL
 .PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REV)/final.v) $(BUILD)/scan/$(REV)/5_place.v)
