@@ -223,6 +223,11 @@ equiv-broken: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
 ci:
 	bash scripts/ci.sh
 
+# Both revisions from the RTL to GDS and views, the project's checks and the whole sign-off, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # Layout pictures for doc/images, drawn at 0.1 um a pixel and reduced to 480 pixels wide
 .PHONY: picture
 PICTURE_STAGE ?= 5_place

@@ -11,34 +11,36 @@ sizes and margins behind the layout are derived in "Jiaxing-SCH plan".
 Hand-off views
 --------------
 
-``make finish REV=base`` and ``make finish REV=final`` build the layout views of each
-revision in ``build/REV/``. When sign-off calls for a repair on the routed layout,
-``make eco REV=REV`` writes the same views from the repaired layout.
+``make views REV=base`` and ``make views REV=final`` build every view of a revision in
+``build/REV/views/`` from its last layout stage (``9_finish``, or ``10_eco`` after a
+repair with ``make eco``). The cell is ``jiaxing_sch`` in both revisions.
 
-=====================  =================================  ===========================
-View                   Where                              State
-=====================  =================================  ===========================
-GDS                    ``build/REV/final.gds``            built
-DEF                    ``build/REV/final.def``            built
-Netlist                ``build/REV/final.v``              built, without taps and fill
-SPEF                   ``build/REV/9_finish.spef``        built by the finish stage,
-                       (``10_eco.spef`` after a repair)   no target of its own
-SDC                    ``constraints/jiaxing_sch.sdc``    source only, not yet written
-                                                          out for the chip
-LEF abstract           none                               not built yet
-Liberty timing model   none                               not built yet
-=====================  =================================  ===========================
+===============================  ===========================================================
+View                             File
+===============================  ===========================================================
+GDS                              ``jiaxing_sch.gds``
+LEF abstract                     ``jiaxing_sch.lef``
+Netlist                          ``jiaxing_sch.v``, with the scan chains, clock tree and port
+                                 buffers, without taps and fill
+Parasitics                       ``jiaxing_sch.spef``, one extraction with the platform's rules
+Constraints                      ``jiaxing_sch_func.sdc``, ``jiaxing_sch_shift.sdc``
+Timing models                    ``jiaxing_sch_MODE_CORNER.lib`` for the modes ``func`` and
+                                 ``shift`` at the ``slow`` (SS), ``typical`` (TT) and ``fast``
+                                 (FF) corners
+===============================  ===========================================================
 
 The platform has no layout for the SRAM, so the GDS holds ``fakeregfile_32x46`` as an
-empty cell and you must merge the macro's own layout at chip level. The netlist contains the
-scan chains, the clock tree and the port buffers. The SPEF is one extraction with the
-platform's rules, read at both the SS and FF corners. The constraints pick their mode from
-the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``) and take the mean clock
-arrival at the registers from a helper of the sign-off installation, so they do not yet
-stand alone. The Makefile has no target for the LEF abstract or the Liberty model yet.
+empty cell and you must merge the macro's own layout at chip level. The SRAM's timing is
+typical-only, so every timing model takes its delays from the typical view, with 10% of
+margin on each side, and the SRAM's share of a model is an estimate.
 
-The current layouts pass sign-off's timing and electrical checks. Its routing, DRC, LVS,
-IR-drop and power checks have not been run on them yet ("First route of both revisions").
+The abstract blocks every layer from M1 to M7 over the whole block and carries the signal
+pins and the M7 supply straps. The constraints are written out from the routed layout, so
+the port budgets name the register clock pin that stands at the mean arrival, and they
+need nothing from the build. Each timing model is written in a session that loads only its
+own corner, from the constraints without their input drivers, so that the clock-to-output
+and the checks at the ports are the block's alone and your drivers add their own
+transition. The models carry the clock tree's insertion delay in their arcs.
 
 Pins and edges
 --------------

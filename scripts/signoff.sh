@@ -1,0 +1,60 @@
+#!/bin/bash
+# Whole sign-off of both revisions
+#
+# Builds each revision to GDS and its hand-off views, runs the project's own checks
+# on the layouts, then one whole sign-off run a revision, one after the other.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+jobs=${SIGNOFF_JOBS:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p "$build/signoff-logs"
+
+# run NAME COMMAND...: one step, its log in build/signoff-logs
+run() {
+  local name=$1
+  shift
+  local log="$build/signoff-logs/$name.log"
+  local start=$SECONDS
+  echo "signoff: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 40 "$log"
+    echo "signoff: $name FAILED in $((SECONDS - start)) s, log in $log"
+  fi
+}
+
+# Layouts, views and the project's own checks
+for revision in final base; do
+  run "finish-$revision" make finish REV="$revision" BUILD="$build"
+  run "views-$revision" make views REV="$revision" BUILD="$build"
+  run "cts-check-$revision" make cts REV="$revision" BUILD="$build"
+  run "floorplan-def-$revision" make "$build/$revision/1_floorplan.def" REV="$revision" BUILD="$build"
+  run "utilization-$revision" python3 scripts/check_floorplan.py "$build/$revision/1_floorplan.def" --rev "$revision" --only aspect,utilization
+  run "floorplan-$revision" python3 scripts/check_floorplan.py "$build/$revision/final.def" --rev "$revision" --skip utilization --routed
+  run "vt-mix-$revision" python3 scripts/check_vt_mix.py "$build/$revision/final.def"
+  run "routed-$revision" python3 scripts/check_routed.py "$build/$revision" --rev "$revision"
+  run "equiv-$revision" make equiv REV="$revision" BUILD="$build"
+  run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
+  run "reset-x-$revision" make reset-x REV="$revision" BUILD="$build"
+done
+run compare-revisions python3 scripts/compare_revisions.py "$build/base/final.def" "$build/final/final.def"
+
+# The sign-off command, one whole run at a time
+for revision in final base; do
+  run "signoff-$revision" signoff run signoff/jiaxing_sch.toml -D rev="$revision" -j "$jobs"
+  grep -E '^SIGNOFF ' "$build/signoff-logs/signoff-$revision.log"
+done
+
+if [ $failed -gt 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
