@@ -1,0 +1,16 @@
+name,figure,value
+jiaxing_sch-final,bench_cycles,16512
+jiaxing_sch-final,bench_cycles_per_decision,4
+jiaxing_sch-final,cell_area_um2,14541.6
+jiaxing_sch-final,core_area_um2,25945.9
+jiaxing_sch-final,die_area_um2,26650.8
+jiaxing_sch-final,excepted_endpoints,4
+jiaxing_sch-final,exceptions,3
+jiaxing_sch-final,hold_slack_ns,0.004119
+jiaxing_sch-final,max_delays_ns,6.386
+jiaxing_sch-final,period_ns,0.851
+jiaxing_sch-final,power_mw,286.869
+jiaxing_sch-final,setup_slack_ns,0.03856
+jiaxing_sch-final,synth_cells,87222
+jiaxing_sch-final,timed_endpoints,85702
+jiaxing_sch-final,wire_length_um,700989
