@@ -307,20 +307,23 @@ M1, M2        along rows  0.018 um  0.54 um   followpins on every cell rail
 M5            vertical    0.12 um   5.4 um    VDD and VSS straps, 0.072 um apart
 M6            horizontal  0.288 um  5.4 um    straps, 0.096 um apart
 M7            vertical    0.544 um  10.8 um   14 VDD and 14 VSS straps, the supply pins
-M5 on SRAMs   vertical    0.12 um   1.536 um  straps over each SRAM's M4 rails
+M5 on SRAMs   vertical    0.216 um  0.768 um  straps over each SRAM's M4 rails
 ============  ==========  ========  ========  ==========================================
 
 The grid joins M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 cuts are placed
 at a 78 nm pitch, because the default via arrays break the V6 spacing rule. Over each SRAM a grid
-of its own joins the macro's M4 rails to M5 straps at the rails' pitch, and those to M6.
+of its own joins the macro's M4 rails to M5 straps at half the rails' pitch, and those to
+M6. The straps are 0.216 um wide because the drop at the SRAMs' pins sat in the single cuts
+of narrower straps ("First whole sign-off").
 Tap cells stand every 25 um, with end caps on every row and a halo of 1.0 x 1.08 um around
 each SRAM. The M7 straps run over the full height of the core and are the block's supply
 pins.
 
 The specification allows 3% static IR drop on each rail at the typical corner, 21 mV at
 0.7 V, with 1.5 mW assumed for each SRAM, 48 mW for all 32. The drop is counted from the M7
-straps. It has not yet been measured, and since the SRAM power is an assumption the result
-will be an estimate.
+straps. Sign-off measures 2.69% on VDD and 2.72% on VSS in both revisions, at the pins of
+SRAMs in the western column ("Whole sign-off of both revisions"). The SRAM power is an
+assumption, so these figures are estimates.
 
 Clock tree
 ----------
