@@ -80,7 +80,10 @@ VSS      3.080 + 10.8k, k = 0 to 13   M7, 0.544 um
 The block takes 3% of the supply as its own static IR drop on each rail, 21 mV at 0.7 V,
 counted from these straps down to the cells, with 1.5 mW assumed for each SRAM. The drop in
 the chip's grid up to the straps adds to it, so your budget for the chip must leave the
-block its 21 mV. The block's drop and power have not been measured yet.
+block its 21 mV. Sign-off measures 2.69% on VDD and 2.72% on VSS in both revisions, and
+285 mW (base) to 287 mW (final) on the workload at the typical corner, 255 mW of it in the
+SRAMs. These rest on the SRAM model's power and are estimates ("Whole sign-off of both
+revisions").
 
 Clock
 -----
@@ -97,17 +100,18 @@ shift      10 ns     25 ps               8 ps
 
 Every port budget counts from the mean clock arrival at the registers, not from the pin.
 You must therefore balance the block's insertion delay against the logic it talks to. The
-routed trees measure as follows.
+clock tree check measures the mean arrival at the registers after the clock-tree stage.
+The timing models carry the routed values in their arcs.
 
 ========  ===============  ===============  ===============
 Revision  SS mean          TT mean          FF mean
 ========  ===============  ===============  ===============
-base      256.6 ps         190.3 ps         153.3 ps
-final     246.0 ps         184.5 ps         150.3 ps
+base      244.7 ps         182.9 ps         148.5 ps
+final     243.7 ps         181.9 ps         147.3 ps
 ========  ===============  ===============  ===============
 
-The registers spread by at most 28.8 ps about the mean at SS, and the port registers by at
-most 17.7 ps. Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded
+The registers spread by at most 28.5 ps at SS, and the port registers lie at most 20.8 ps
+from the mean. Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded
 with 4 fF.
 
 Reset
