@@ -20,3 +20,11 @@ signoff,final,3eb8d7b,35.4,0.0,5.4,,,,slack and electrical pass; worst u_walk.pa
 signoff,base,70b7af3,31.5,0,5.5,0,28 rules,13366,whole sign-off: FAIL on structure ir drc lvs goals record (see first_signoff.rst)
 signoff,final,c29e5f2,,,,,0,,--only ir drc lvs: ir 2.69% VDD 2.72% VSS; drc and lvs pass
 signoff,base,c29e5f2,,,,,,,--only ir: 2.69% VDD 2.72% VSS
+cts,base,0cf5c7c,4.9,0.0,5.4,,,13315.3,layout again from committed files (inputs as e17b0e3); 8 threads
+groute,base,0cf5c7c,14.9,0.0,6.5,0,,13441.1,5136 reserve tracks used; all edges within raw capacity
+route,base,0cf5c7c,31.0,0.0,6.2,0,0,13441.1,extracted; 9_finish 33.9 ps; GDS merged
+cts,final,0cf5c7c,1.3,0.0,5.1,,,14407.7,layout again from committed files (inputs as e17b0e3); 8 threads
+groute,final,0cf5c7c,0.8,0.0,7.2,0,,14541.6,4542 reserve tracks used; all edges within raw capacity
+route,final,0cf5c7c,32.5,0.0,4.4,0,0,14541.6,extracted; 9_finish 32.5 ps; GDS merged
+signoff,final,0cf5c7c,38.6,0.0,4.1,,0,14541.6,whole sign-off: every check passed; FAIL on the stale record row of signoff/pending only
+signoff,base,3294b00,47.0,0.0,5.9,,0,13441.1,whole sign-off: SIGNOFF PASS
