@@ -9,9 +9,12 @@ modes and all three corners:
 
    signoff run signoff/jiaxing_sch.toml -D rev=REV -j 8
 
-The base revision passed (SIGNOFF PASS at 3294b00). The final revision's first run at
+The base revision passed (SIGNOFF PASS at 3294b00, run with ``--record``, so its
+``record`` check wrote the figures and compared none). The final revision's first run at
 0cf5c7c passed every check but one, ``record``, which failed only on a stale row of
-``signoff/pending``. FINAL_RERUN_SENTENCE The report lines are kept in
+``signoff/pending``. With the row gone and the reset run extended, the second run at
+7805445 gave SIGNOFF PASS with 29 checks passed, ``record`` among them. The layout and the
+figures of the two final runs are the same. The report lines are kept in
 ``runs/excerpts/``.
 
 Fixes since the first whole run
@@ -46,7 +49,7 @@ Main figures
 
    * - Figure
      - Base (3294b00)
-     - Final (0cf5c7c)
+     - Final (7805445)
    * - Setup slack, worst of modes and corners
      - +47.0 ps
      - +38.6 ps
@@ -73,10 +76,10 @@ Main figures
      - 87,222, 14,542 um2
    * - Coverage, lines and branches
      - 100%, 100%
-     - 100%, 99.6%
+     - 100%, 100% (one branch excluded)
    * - Mutants caught, all and control
      - 28 of 30, 18 of 20
-     - 28 of 30, 19 of 20 (one set aside)
+     - 29 of 30, 18 of 20
    * - DRC markers judged, LVS opens and shorts
      - 0, 0 and 0
      - 0, 0 and 0
@@ -105,7 +108,7 @@ the LIMIT20 register                         input a limit before its first rese
 Clock-gate reset inverted on an   base       Not caught. The gate is then open in every cycle,
 intake's write-back stage                    and each register behind it is read only under a
                                              valid flag that is not behind the gate.
-``phase_hold[3]`` stuck at 1 on   base       Not caught. The stop then follows its sample a
+``phase_hold[3]`` stuck at 1 on   both       Not caught. The stop then follows its sample a
 the stop register                            cycle after phase 3 in place of a slot later, but
                                              grants read it only in phase 0, when both hold the
                                              same value.

@@ -22,40 +22,54 @@ The SRAM columns lie west of centre, the monitor keep-out at mid-height between 
 
 ## Status
 
-**Not signed off.** The RTL is frozen at 344c8c4 with G = 1 and a die of 146.016 x
-182.520 um (26,650.8 um2). Both revisions are routed to GDS with no router violation. The
-base revision has had one whole sign-off run (SIGNOFF FAIL, six checks), and the final
-revision the slack, electrical, drop, DRC and LVS checks only. The drop of both
-revisions was measured again after the SRAM straps were widened. Every open item stands in
-`signoff/pending` with its figure.
+**Signed off in both revisions.** The whole sign-off (`signoff run`, both modes, all three
+corners) gave SIGNOFF PASS for the base revision at 3294b00 and for the final revision at
+7805445, and `signoff/pending` is empty. The RTL is frozen at 344c8c4 with G = 1 and a
+die of 146.016 x 182.520 um (26,650.8 um2). The figures below come from those two runs and
+from the layout that `make finish` built at 0cf5c7c, whose layout inputs are those of
+e17b0e3. The runs are recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst), with
+excerpts of their reports in [runs/excerpts/](runs/excerpts/).
 
-| Target | Requirement | Base | Final | Run, commit |
+| Target | Requirement | Base | Final | Source |
 |---|---|---|---|---|
-| Setup at SS, 851 ps | slack >= 0 | +31.5 ps | +35.4 ps | sign-off slack, 70b7af3 / 3eb8d7b |
-| Hold at FF | slack >= 0 | +5.5 ps | +5.4 ps | sign-off slack, 70b7af3 / 3eb8d7b |
-| Cycles per decision | at most 4 | 4.001 (open) | 4.001 (open) | testbench `workload`, 70b7af3 |
-| Cells after synthesis | about 80,000 | 80,891 | 87,222 | `runs/first_synthesis.rst`, 344c8c4 |
-| SLVT share | at most 32% | 8.0% | 7.7% | routed layout, 3eb8d7b |
-| Utilization at the floorplan | 58% final, about 54% base | 54.1% | 58.0% | floorplan check, c29e5f2 |
-| Outline | H = 1.25 W | 1.2500 | 1.2500 | floorplan check, c29e5f2 |
-| Static IR drop (TT) | at most 3% | 2.72% | 2.72% | sign-off ir, c29e5f2 |
-| Port registers from the mean clock arrival | 30 ps | 17.7 ps | 10.8 ps | clock tree check, 3eb8d7b |
-| Router violations, overflow | 0 | 0, 0 | 0, 0 | `runs/first_route.rst`, 3eb8d7b |
-| DRC and LVS | clean | fail (open) | pass | sign-off drc and lvs, 70b7af3 / c29e5f2 |
-| RTL lines and branches covered | 90% | | 100%, 99.6% | sign-off coverage, c79ece9 |
-| Mutants caught | 26 of 30, 14 of 20 | pass | pass | sign-off mutants, 70b7af3 |
-| Routed netlist against the RTL | equal | proved | proved | `make equiv`, 239e14e |
+| Setup, worst mode and corner | slack >= 0 at 851 ps | +47.0 ps | +38.6 ps | sign-off slack |
+| Hold, worst mode and corner | slack >= 0 | +5.9 ps | +4.1 ps | sign-off slack |
+| Cycles per decision | at most 4 | 4.000 | 4.000 | sign-off goals, workload run |
+| Cells after synthesis | about 80,000 | 80,891 | 87,222 | sign-off figures |
+| SLVT share | at most 32% | 8.7% | 9.5% | Vt-mix check on the routed DEF |
+| Utilization at the floorplan | 58% final, about 54% base | 54.4% | 58.0% | floorplan check |
+| Outline | H = 1.25 W | 1.2500 | 1.2500 | floorplan check |
+| Static IR drop (TT) | at most 3% | 2.72% | 2.72% | sign-off ir |
+| Port registers from the mean clock arrival | 5% of the period, 42.6 ps | 22.3 ps | 16.0 ps | sign-off clocks |
+| Clock slew at TT | at most 60 ps | 56.5 ps | 37.3 ps | sign-off clocks |
+| Router violations, overflow | 0 | 0, 0 | 0, 0 | routed check, global route log |
+| DRC and LVS | clean | pass | pass | sign-off drc and lvs |
+| RTL lines and branches covered | 90% | 100%, 100% | 100%, 100%, one branch excluded | sign-off coverage |
+| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| Power on the workload (TT), estimate | none | 284.6 mW | 286.9 mW | sign-off power |
+| Routed netlist against the RTL | equal | proved | proved | sign-off equiv, `make equiv` |
 
-Open items, each in `signoff/pending`:
+The SRAM has a typical-only model, so its timing, power and drop are estimates. What stays
+open or was not checked:
 
-- DRC and LVS of the base run failed because the GDS merge placed every mirrored cell one
-  cell width off its place. The merge was mended in d3e1faa. The final revision's GDS
-  then passed both, and the base revision's is not yet checked again.
-- The workload run counts the reset and the sweep in its cycles, so cycles per decision
-  reads 4.001 although the block decides every 4 cycles.
-- No whole run has passed, so `runs/signoff.csv` holds no figures.
-- The final revision has not had a whole sign-off run.
-- No LEF abstract or Liberty timing model of the block is built yet.
+- Mutant survivors: an SRAM read enable stuck during idle cycles, a clock gate held open
+  on a stage that only valid flags read, and the egress stop register loaded every cycle
+  (read only in phase 0) leave every output unchanged. The walk offset of value 27 first
+  moves after 862,560 slots, beyond any run. Each is traced in the run record.
+- Coverage excludes one branch, the served count saturating after 65,535 slots on one
+  pair, with its reason in `signoff/jiaxing_sch.final.toml`.
+- Hold closes by 4.1 to 5.9 ps at FF, and the base revision's clock slew at TT is 56.5 ps
+  against 60 ps.
+- The DRC deck ran on 57 of 285 windows, and LVS traced wires to the cells' pins, since
+  ASAP7 has no LVS deck.
+- AHB registers use load enables rather than gated clocks, because their units take no
+  scan enable.
+
+## Hand-off views
+
+`make views REV=base` and `make views REV=final` write the GDS, LEF abstract, netlist,
+SPEF, constraints of each mode and a Liberty timing model for each mode at the SS, TT and
+FF corners into `build/REV/views/`. See [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -69,11 +83,13 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make synth REV=base` | synthesized netlist in `build/base/` |
 | `make place REV=final` | placed database and DEF |
 | `make finish REV=final` | routed database, final DEF, netlist and GDS |
+| `make views REV=final` | hand-off views in `build/final/views/` |
 | `make equiv REV=final` | routed netlist proved against the RTL |
 | `make scan-shift REV=final` | scan shift through every chain of the latest netlist |
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
 | `tests/run_bench.sh final` | every testbench run in Verilator |
 | `make ci` | the CI checks |
+| `make signoff` | both revisions from the RTL to GDS and views, the project's checks and a whole sign-off of each |
 
 `build/` should be a link to a folder outside the checkout, for example
 `ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision is
