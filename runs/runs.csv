@@ -29,3 +29,5 @@ route,final,0cf5c7c,32.5,0.0,4.4,0,0,14541.6,extracted; 9_finish 32.5 ps; GDS me
 signoff,final,0cf5c7c,38.6,0.0,4.1,,0,14541.6,whole sign-off: every check passed; FAIL on the stale record row of signoff/pending only
 signoff,base,3294b00,47.0,0.0,5.9,,0,13441.1,whole sign-off: SIGNOFF PASS
 signoff,final,7805445,38.6,0.0,4.1,,0,14541.6,whole sign-off: SIGNOFF PASS; same layout as at 0cf5c7c
+signoff,base,e7bca12,,,,,0,,--only drc --seed 2: another 57 windows; pass
+signoff,final,e7bca12,,,,,0,,--only drc --seed 2: another 57 windows; pass

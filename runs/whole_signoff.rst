@@ -123,8 +123,11 @@ saturating at 65,535 slots on one pair, 262,140 cycles.
 Not checked
 -----------
 
-- The DRC deck ran on 57 of the die's 285 windows in each run. Markers in 12 rules that
-  stock blocks break too (31,497 in the final revision, 32,708 in the base) are not judged.
+- The DRC deck ran on 57 of the die's 285 windows in each run. A second draw of 57
+  windows (``signoff run ... --only drc --seed 2`` at e7bca12) passed in both revisions
+  too. The draws may overlap, so at most 114 windows were checked in each revision.
+  Markers in the rules that stock blocks break too (31,497 in the final revision and
+  32,708 in the base in the whole runs) are not judged.
 - LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS deck, and took the
   SRAMs as their LEF pins.
 - The register-transfer comparison rests on random simulation for about 60 compare points

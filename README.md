@@ -54,14 +54,15 @@ open or was not checked:
 
 - Mutant survivors: an SRAM read enable stuck during idle cycles, a clock gate held open
   on a stage that only valid flags read, and the egress stop register loaded every cycle
-  (read only in phase 0) leave every output unchanged. The walk offset of value 27 first
-  moves after 862,560 slots, beyond any run. Each is traced in the run record.
+  (read only in phase 0) change no output, as traced in the run record; no proof of that
+  finished. The walk offset of value 27 first moves after 862,560 slots, beyond any run.
 - Coverage excludes one branch, the served count saturating after 65,535 slots on one
   pair, with its reason in `signoff/jiaxing_sch.final.toml`.
 - Hold closes by 4.1 to 5.9 ps at FF, and the base revision's clock slew at TT is 56.5 ps
   against 60 ps.
-- The DRC deck ran on 57 of 285 windows, and LVS traced wires to the cells' pins, since
-  ASAP7 has no LVS deck.
+- The DRC deck ran on 57 of 285 windows in each whole run, and on a second draw of 57
+  (`--only drc --seed 2`) after it, both clean, so at most 114 windows were checked in each
+  revision. LVS traced wires to the cells' pins, since ASAP7 has no LVS deck.
 - AHB registers use load enables rather than gated clocks, because their units take no
   scan enable.
 
