@@ -38,7 +38,7 @@ if {$::env(VIEW_KIND) eq "lib"} {
   puts "views: wrote $view_dir/$name.lib"
 }
 
-# Write the constraints with every helper resolved, and the abstract once
+# Write the constraints with the port budgets resolved, and the abstract once
 if {$::env(VIEW_KIND) eq "sdc"} {
   write_sdc -digits 3 $view_dir/jiaxing_sch_$mode.sdc
   puts "views: wrote $view_dir/jiaxing_sch_$mode.sdc"
