@@ -105,8 +105,8 @@ Clock-gate reset stuck at 0 on    final      Caught since fe3d30b: the reset run
 the LIMIT20 register                         input a limit before its first reset and reads
                                              every LIMIT register after it (0x1a seen against 0
                                              on a copy of the RTL with this fault).
-Clock-gate reset inverted on an   base       Not caught. The gate is then open in every cycle,
-intake's write-back stage                    and each register behind it is read only under a
+Clock-gate reset inverted on a    base       Not caught. The gate is then open in every cycle,
+queue-state write-back stage                 and each register behind it is read only under a
                                              valid flag that is not behind the gate.
 ``phase_hold[3]`` stuck at 1 on   both       Not caught. The stop then follows its sample a
 the stop register                            cycle after phase 3 in place of a slot later, but
