@@ -28,3 +28,12 @@ merge_gds = $(GDS_MERGE) -rd def=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/f
 
 include tools/sim.mk
 include tools/equiv.mk
+
+# check_monitor_access ABSTRACT DIR: the chip's route to the monitor through an abstract, by laypnr
+check_monitor_access = ABSTRACT=$(1) CHECK_DIR=$(2) $(LAYOUT) scripts/check_monitor_access.tcl
+
+# check_views_block REV CORNER: the routed block's own port timing at one corner, by laypnr
+check_views_block = CORNER=$(2) BLOCK_DB=$(BUILD)/$(1)/$(FINAL).odb BLOCK_SPEF=$(BUILD)/$(1)/$(FINAL).spef SDC_FILE=$(SDC) CHECK_DIR=$(BUILD)/$(1)/views_check $(LAYOUT) scripts/check_views_block.tcl
+
+# check_views REV CORNER MODEL_CORNER: the abstract and one timing model in an empty top, by laypnr
+check_views = VIEW_DIR=$(BUILD)/$(1)/views CORNER=$(2) MODEL_CORNER=$(3) CHECK_DIR=$(BUILD)/$(1)/views_check $(LAYOUT) scripts/check_views.tcl
