@@ -62,6 +62,7 @@ puts "flow: [llength $leaf_buffers] leaf buffers of the free-running tree"
 # Hang each SRAM's clock pins on the register tree.
 # A buffer of its own stands at the pins, fed by the same net as the nearest leaf buffer,
 # so that the SRAM is clocked with the flops around it.
+set sram_feeds {}
 foreach {read_pin write_pin} $sram_clock_pins {
   set sram [$read_pin getInst]
   set box [$read_pin getBBox]
@@ -78,6 +79,7 @@ foreach {read_pin write_pin} $sram_clock_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  dict incr sram_feeds [$feed getName]
   $read_pin connect $feed
   $write_pin connect $feed
   set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]
@@ -87,6 +89,24 @@ foreach {read_pin write_pin} $sram_clock_pins {
     -buffer_name ${name}_clock -net_name ${name}_clock
 }
 puts "flow: hung [expr {[llength $sram_clock_pins] / 2}] SRAMs on the register tree"
+
+# Give each net that now feeds SRAM clock buffers the root's driver.
+# The tree sized these drivers for leaf buffers of 0.55 fF, and each SRAM buffer adds 2.4 fF:
+# six on one net of the base revision made 51 ps at its leaf registers at TT, against 60.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+dict for {name count} $sram_feeds {
+  set driver ""
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "flow: the net $name that feeds SRAM clock buffers has no buffer as its driver"
+  }
+  puts "flow: $name feeds $count SRAMs; [$driver getName] from [[$driver getMaster] getName] to BUFx16f_ASAP7_75t_L"
+  $driver swapMaster $root_master
+}
 detailed_placement
 
 # Read the constraints again, now that port delays count from the registers' mean arrival.
