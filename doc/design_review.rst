@@ -138,3 +138,68 @@ Second review
      - Address phases are sampled also during the internal reset. A transfer sampled then
        is held with ``ahb_hreadyout`` low and performed in the first cycle after the reset.
      - ``reset``: a write sampled at the first edge after ``rst_n`` rises, read back
+
+Review of the monitor access
+----------------------------
+
+The floorplan section on the monitor keep-out and its access patch was read, with the
+requirements alone, by a reviewer who had no part in it. The draft under review had an
+8 x 8 um patch centred at half the height, and gave the taps as single coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The draft says the abstract obstructs every occupied layer. A chip's via stack from
+       M8 to M4 needs V4 to V7 in the patch, and its M1 to M4 wiring needs V1 to V3 in the
+       keep-out, and the block's own V5 and V6 cuts at the strap crossings in the patch are
+       not shown to the chip.
+     - serious
+     - The plan states that the abstract obstructs metal and device layers only, so every
+       via layer is free where its metals are open. The V5 cuts in the patch are written as
+       ports of VDD and VSS with the straps.
+     - ``make monitor-access``: four nets routed from M8 and M9 through the patch to M4
+       pins in the keep-out, zero violations; ``make monitor-access-broken`` fails
+   * - M2
+     - The tap positions given as one coordinate each do not follow from one convention of
+       pitch and offset, so a via placed at the stated x can miss the strap.
+     - moderate
+     - The plan and the integration notes give each strap as a range read from the routed
+       layout, and the abstract's ports are written from the layout by query.
+     - Strap ranges compared with the abstract's ports from ``make views`` (final revision)
+   * - M3
+     - The draft says that straps may not cross the patch in one paragraph and that they do
+       in the next.
+     - minor
+     - Signal and clock wires avoid the patch, and the straps cross the keep-out everywhere.
+     - Plan text
+   * - M4
+     - M5 and M7 run vertically, so a net on them cannot pass the patch to the north or
+       south as the draft says.
+     - minor
+     - Nets on M5 and M7 pass to the west, nets on M6 to the north or south.
+     - Plan text
+   * - M5
+     - A clock wire on M5 to M7 in the patch would pass a check on signal wires alone.
+     - minor
+     - The floorplan check counts every wire and via of the NETS section, clock nets
+       included.
+     - ``floorplan_access_wire`` case of the check scripts; ``access-wires`` on both routed
+       layouts
+   * - M6
+     - The monitor's supply current is not in the block's IR-drop analysis.
+     - minor
+     - None in the block. The integration notes say that the monitor's drop on the block's
+       straps must be checked at the chip, or the monitor fed from the chip's M8.
+     - Not covered: the monitor's current is not known to the block
+   * - M7
+     - "Column 3" of the SRAM columns is ambiguous when counted from 1.
+     - minor
+     - None needed in the plan, whose column table numbers the columns from 0.
+     - Plan text

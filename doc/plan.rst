@@ -247,7 +247,48 @@ half the height (91.260 um), so it spans x = 39.106 to 63.106 um and y = 79.260 
 103.260 um. It holds the chip's process and thermal monitor at the fabric hot spot. The
 floorplan script sets a placement blockage and routing obstructions on M1 to M4 over it,
 and cuts the 90 rows that cross it into a west and an east part, so that no rail runs
-through it. Wires and straps on M5 to M7 may cross it.
+through it. The block's straps cross it on M5 to M7, and so do its signal and clock wires,
+except over the access patch.
+
+The chip reaches the monitor from its own upper metals, M8 and M9, through an access patch
+of 4 x 4 um in the keep-out's south-east quarter, at its east edge and 8 um above its south
+edge: x = 59.106 to 63.106 um, y = 87.260 to 91.260 um. The power stage sets routing
+obstructions on M5, M6 and M7 over the patch that bar signal and clock nets but not the
+supply nets, so the grid's straps still cross it. The chip drops via stacks from M8 to M4
+in the patch and routes on M1 to M4 to the monitor anywhere in the keep-out. The monitor
+can tap the straps that cross the patch.
+
+=====  ======  ==============================  ==============================
+Layer  Net     Strap in the patch (um)         Direction
+=====  ======  ==============================  ==============================
+M5     VSS     x = 60.720 to 60.840            north to south, 4 um long
+M5     VDD     x = 60.912 to 61.032            north to south, 4 um long
+M6     VSS     y = 87.849 to 88.137            west to east, 4 um long
+M6     VDD     y = 88.233 to 88.521            west to east, 4 um long
+=====  ======  ==============================  ==============================
+
+The M5 and M6 straps of each net meet through V5 cuts at their crossings in the patch. No
+M7 strap crosses the patch, since the M7 straps stand 10.8 um apart. The block's IR-drop
+analysis does not include the monitor's current, so its drop on these straps must be
+checked at the chip, or the monitor fed from the chip's M8 through the patch.
+
+The patch lies where the block's own M5 to M7 wiring was thinnest. In the routed layouts
+before the reservation (both revisions, layout inputs as e17b0e3), 529 (final) and 475
+(base) signal and clock nets crossed the keep-out on M5 to M7. Counted in 4 x 4 um squares,
+the square that is now the patch was crossed by 61 nets in the final revision and 78 in the
+base revision, the fewest of the 36 squares in both, against up to 188 and 180 in the
+keep-out's west half. A first trial with an 8 x 8 um patch, centred at half the height, took
+a third of the M6 tracks that cross the keep-out's east part, where M6 is the only
+horizontal layer, and the base revision's global route then ended 124 ps short of setup, on a queue-state
+net beside the keep-out that the router sent around it. Nets on M5 and M7 now pass the patch to
+its west, and nets on M6 pass it to the north or south.
+
+The abstract in the hand-off views obstructs every occupied metal and device layer over the
+block, except the keep-out on M1 to M4 and on the device layers, and the access patch on M5
+to M7. The straps and the V5 cuts in the patch are ports of VDD and VSS in the abstract. The
+abstract obstructs no via layer, since the obstructions on the metals around them bar the
+vias too. The floorplan check fails when any wire or via of a signal or clock net of the
+block lies on M5 to M7 in the patch, or when the obstructions that reserve it are missing.
 
 The 32 SRAMs stand in four columns with 16 north and 16 south of the keep-out's band. Each
 group is 4 x 16.8 = 67.2 um tall and is centred in the 78.18 um between the keep-out and the

@@ -17,10 +17,7 @@ source $platform/openRoad/make_tracks.tcl
 set_layout_rules
 
 # Keep-out of the monitor
-set keepout_size 24.0
-set keepout_x [expr {0.35 * $die_width - $keepout_size / 2}]
-set keepout_y [expr {0.5 * $die_height - $keepout_size / 2}]
-set keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]]
+set keepout [monitor_keepout $die_width $die_height]
 lassign [lmap value $keepout { ord::microns_to_dbu $value }] kx0 ky0 kx1 ky1
 puts "flow: keep-out [lmap value $keepout { format %.3f $value }]"
 

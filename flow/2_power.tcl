@@ -42,4 +42,17 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Keep the monitor's access patch free of the block's signal wiring on M5 to M7.
+# The obstructions bar signal nets only, so the straps cross the patch for the monitor to tap.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set access [monitor_access [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+lassign [lmap value $access { ord::microns_to_dbu $value }] ax0 ay0 ax1 ay1
+foreach layer {M5 M6 M7} {
+  set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] $ax0 $ay0 $ax1 $ay1]
+  $obstruction setExceptPGNetsObstruction
+}
+puts "flow: access patch [lmap value $access { format %.3f $value }] blocked on M5 to M7"
+
 save_stage 2_power

@@ -74,3 +74,23 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
   puts "flow: wrote $build_dir/$name.odb"
 }
+
+# The monitor keep-out and its access patch, in microns, from the die
+# The keep-out is 24 x 24 um, centred at 35% of the width from the west edge and at half
+# the height. The access patch is a 4 x 4 um square in its south-east quarter, at its east
+# edge and 8 um above its south edge, where the block's M5 to M7 wiring was thinnest. It is
+# kept free of the block's signal and clock wiring, so that the chip can drop via stacks to
+# the monitor from above, and it holds a VDD and VSS pair of M5 and of M6 straps.
+proc monitor_keepout {die_width die_height} {
+  set size 24.0
+  set x [expr {0.35 * $die_width - $size / 2}]
+  set y [expr {0.5 * $die_height - $size / 2}]
+  return [list $x $y [expr {$x + $size}] [expr {$y + $size}]]
+}
+
+proc monitor_access {die_width die_height} {
+  set size 4.0
+  lassign [monitor_keepout $die_width $die_height] x0 y0 x1 y1
+  set y [expr {$y0 + 8.0}]
+  return [list [expr {$x1 - $size}] $y $x1 [expr {$y + $size}]]
+}

@@ -23,6 +23,9 @@ KEEPOUT_SIZE = 24.0
 KEEPOUT_CENTRE = (0.35, 0.5)
 KEEPOUT_LAYERS = ('M1', 'M4')
 KEEPOUT_MARGIN = 0.5
+ACCESS_SIZE = 4.0
+ACCESS_RISE = 8.0
+ACCESS_LAYERS = ('M5', 'M7')
 MACRO = 'fakeregfile_32x46'
 MACRO_COUNT = 32
 MACRO_ORIENTS = {'N': 'R0', 'FN': 'MY'}
@@ -44,7 +47,7 @@ DEFAULT_LEFS = ('asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
                 'asap7sc7p5t_28_SL_1x_220121a.lef', 'fakeregfile_32x46.lef')
 
 CHECKS = ('aspect', 'utilization', 'keepout-blockage', 'keepout-routing-blockage', 'keepout-cells',
-          'keepout-rows', 'keepout-wires', 'pin-edges', 'pin-order', 'macro-count', 'macro-orientation',
+          'keepout-rows', 'keepout-wires', 'access-blockage', 'access-wires', 'pin-edges', 'pin-order', 'macro-count', 'macro-orientation',
           'macro-channel', 'macro-keepout', 'macro-grid', 'layers-signal', 'layers-supply',
           'scan-chains', 'scan-balance', 'scan-coverage', 'scan-enable')
 
@@ -118,12 +121,16 @@ def selected_checks(args):
 class WireScan:
     """Collects the wiring figures while the DEF is read."""
 
-    def __init__(self, lef, keepout, keepout_layers):
+    def __init__(self, lef, keepout, keepout_layers, access, access_layers):
         self.lef = lef
         self.keepout = keepout
         self.keepout_layers = keepout_layers
+        self.access = access
+        self.access_layers = access_layers
         self.inside = Counter()
         self.inside_examples = []
+        self.access_nets = defaultdict(set)
+        self.access_examples = []
         self.count = Counter()
         self.top = {}
 
@@ -138,6 +145,10 @@ class WireScan:
             self.inside[kind] += 1
             if len(self.inside_examples) < 4:
                 self.inside_examples.append(f'{kind} {lefdef.unescape(net or "fill")} on {layer}')
+        if layer in self.access_layers and lefdef.overlaps(rect, self.access):
+            if kind == 'signal' and net not in self.access_nets[kind] and len(self.access_examples) < 4:
+                self.access_examples.append(f'{lefdef.unescape(net)} on {layer}')
+            self.access_nets[kind].add(net)
 
 
 def main():
@@ -194,8 +205,12 @@ def main():
     centre_y = die[1] + KEEPOUT_CENTRE[1] * height
     half = KEEPOUT_SIZE * units / 2
     keepout = (centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    access_size = ACCESS_SIZE * units
+    access_y = keepout[1] + ACCESS_RISE * units
+    access = (keepout[2] - access_size, access_y, keepout[2], access_y + access_size)
+    access_layers = lef.layers_between(*ACCESS_LAYERS)
 
-    wires = WireScan(lef, keepout, keepout_layers)
+    wires = WireScan(lef, keepout, keepout_layers, access, access_layers)
     print(f'floorplan: reading {args.def_file}')
     try:
         design = lefdef.read_def(args.def_file, lef, shapes=wires, connectivity=True)
@@ -216,8 +231,12 @@ def main():
     print(f'floorplan: keep-out expected at ({um(keepout[0], units):.3f} {um(keepout[1], units):.3f}) '
           f'({um(keepout[2], units):.3f} {um(keepout[3], units):.3f}) um')
 
+    print(f'floorplan: access patch expected at ({um(access[0], units):.3f} {um(access[1], units):.3f}) '
+          f'({um(access[2], units):.3f} {um(access[3], units):.3f}) um')
+
     context = {
         'args': args, 'lef': lef, 'design': design, 'units': units, 'die': die, 'keepout': keepout,
+        'access': access,
         'wires': wires, 'top_signal': top_signal, 'top_supply': top_supply,
     }
     for name in checks:
@@ -399,6 +418,41 @@ def check_keepout_wires(ctx):
         text += '; the DEF holds no supply wiring'
         passed = False
     report('keepout-wires', passed, text)
+
+
+def check_access_blockage(ctx):
+    design = ctx['design']
+    lef = ctx['lef']
+    units = ctx['units']
+    access = ctx['access']
+    layers = [name for name in lef.routing_layers() if name in lef.layers_between(*ACCESS_LAYERS)]
+    missing = [layer for layer in layers
+               if not any(covers(r, access, units) for b in design.blockages
+                          if b.kind == 'LAYER' and b.layer == layer for r in b.rects)]
+    report('access-blockage', not missing,
+           f'routing blockages over the access patch on {", ".join(layers)}: '
+           + (f'missing or misplaced on {", ".join(missing)}' if missing else 'all cover it'))
+
+
+def check_access_wires(ctx):
+    wires = ctx['wires']
+    routed = ctx['args'].routed
+    signal = wires.access_nets['signal']
+    supply = wires.access_nets['special']
+    text = (f'{len(signal)} signal nets and {len(supply)} supply nets on '
+            f'{ACCESS_LAYERS[0]} to {ACCESS_LAYERS[1]} in the access patch')
+    if signal:
+        text += f' ({", ".join(wires.access_examples)})'
+    passed = not signal
+    if wires.count['signal'] == 0:
+        text += '; the DEF holds no signal wiring'
+        if routed:
+            text += ', but --routed was given'
+            passed = False
+    if not {'VDD', 'VSS'} <= supply:
+        text += '; VDD and VSS straps must both cross it'
+        passed = False
+    report('access-wires', passed, text)
 
 
 # Pins
@@ -863,6 +917,8 @@ CHECK_FUNCTIONS = {
     'keepout-routing-blockage': check_keepout_routing_blockage,
     'keepout-cells': check_keepout_cells,
     'keepout-rows': check_keepout_rows,
+    'access-blockage': check_access_blockage,
+    'access-wires': check_access_wires,
     'keepout-wires': check_keepout_wires,
     'pin-edges': check_pin_edges,
     'pin-order': check_pin_order,

@@ -46,6 +46,8 @@ run_case floorplan_keepout_cell 1 "keepout-cells" floorplan floorplan_keepout_ce
 run_case floorplan_keepout_rows 1 "keepout-rows" floorplan floorplan_keepout_rows.def base
 run_case floorplan_keepout_wire 1 "keepout-wires" floorplan floorplan_keepout_wire.def base
 run_case floorplan_keepout_supply 1 "keepout-wires" floorplan floorplan_keepout_supply.def base
+run_case floorplan_access_wire 1 "access-wires" floorplan floorplan_access_wire.def base
+run_case floorplan_access_blockage 1 "access-blockage" floorplan floorplan_access_blockage.def base
 run_case floorplan_pin_edge 1 "pin-edges" floorplan floorplan_pin_edge.def base
 run_case floorplan_pin_order 1 "pin-order" floorplan floorplan_pin_order.def base
 run_case floorplan_macro_mirrored 1 "macro-channel" floorplan floorplan_macro_mirrored.def base

@@ -151,22 +151,27 @@ PINS 53 ;
     - ahb_hreadyout + NET ahb_hreadyout + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -100 ) ( 12 100 ) + FIXED ( 34980 59900 ) N ;
 END PINS
-BLOCKAGES 5 ;
+BLOCKAGES 8 ;
     - LAYER M1 RECT ( 4800 18000 ) ( 28800 42000 ) ;
     - LAYER M2 RECT ( 4800 18000 ) ( 28800 42000 ) ;
     - LAYER M3 RECT ( 4800 18000 ) ( 28800 42000 ) ;
     - LAYER M4 RECT ( 4800 18000 ) ( 28800 42000 ) ;
     - PLACEMENT RECT ( 4800 18000 ) ( 28800 42000 ) ;
+    - LAYER M5 + EXCEPTPGNET RECT ( 24800 26000 ) ( 28800 30000 ) ;
+    - LAYER M6 + EXCEPTPGNET RECT ( 24800 26000 ) ( 28800 30000 ) ;
+    - LAYER M7 + EXCEPTPGNET RECT ( 24800 26000 ) ( 28800 30000 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
-      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 18090 ) ( 4752 18090 )
+      + ROUTED M5 120 + SHAPE STRIPE ( 26020 1080 ) ( 26020 58920 )
+      NEW M1 18 + SHAPE FOLLOWPIN ( 1080 18090 ) ( 4752 18090 )
       NEW M1 18 + SHAPE FOLLOWPIN ( 28836 18090 ) ( 46872 18090 )
       NEW M5 120 + SHAPE STRIPE ( 16020 1080 ) ( 16020 58920 )
       NEW M7 544 + SHAPE STRIPE ( 12000 1080 ) ( 12000 58920 )
       NEW M5 0 + SHAPE STRIPE ( 16020 50000 ) VIA56 ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND
-      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 18360 ) ( 4752 18360 )
+      + ROUTED M5 120 + SHAPE STRIPE ( 26500 1080 ) ( 26500 58920 )
+      NEW M1 18 + SHAPE FOLLOWPIN ( 1080 18360 ) ( 4752 18360 )
       NEW M1 18 + SHAPE FOLLOWPIN ( 28836 18360 ) ( 46872 18360 )
       NEW M7 544 + SHAPE STRIPE ( 24000 1080 ) ( 24000 58920 ) ;
 END SPECIALNETS
