@@ -2,7 +2,7 @@
 
 REV ?= base
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 7
 RTL_LIST ?=
 SDC = constraints/jiaxing_sch.sdc
 OUTLINE ?= flow/die.tcl
@@ -193,6 +193,34 @@ scan-shift-broken: $(SCAN_NETLIST)
 reset-x-broken: $(call file_list,$(REV))
 	python3 tests/cases/remove_match_reset.py $(call file_list,$(REV)) $(BUILD)/reset_x/$(REV)/broken
 	$(call expect_failure,$(call reset_x,$(REV),$(BUILD)/reset_x/$(REV)/broken/files.f,$(BUILD)/reset_x/$(REV)/broken),$(BUILD)/reset_x/$(REV)/broken/check.log,reset_x: FAIL: gnt_output has)
+
+# The chip's route to the monitor through the abstract, and through one with the keep-out closed
+.PHONY: monitor-access monitor-access-broken views-check views-check-broken
+MONITOR_ACCESS_DIR = $(BUILD)/$(REV)/monitor_access
+monitor-access: $(BUILD)/$(REV)/views/jiaxing_sch.lef scripts/check_monitor_access.tcl
+	$(call run_logged,$(call check_monitor_access,$<,$(MONITOR_ACCESS_DIR)/good),$(MONITOR_ACCESS_DIR)/good.log)
+	@tail -1 $(MONITOR_ACCESS_DIR)/good.log | grep -x 'monitor access: PASS'
+
+monitor-access-broken: $(BUILD)/$(REV)/views/jiaxing_sch.lef scripts/check_monitor_access.tcl
+	@mkdir -p $(MONITOR_ACCESS_DIR)/broken
+	python3 tests/cases/close_keepout.py $< $(MONITOR_ACCESS_DIR)/broken/jiaxing_sch.lef
+	$(call expect_failure,$(call check_monitor_access,$(MONITOR_ACCESS_DIR)/broken/jiaxing_sch.lef,$(MONITOR_ACCESS_DIR)/broken),$(MONITOR_ACCESS_DIR)/broken.log,FAIL placement: )
+
+# The abstract's pins, and each corner's func model timed in an empty top against the
+# block's own timing at that corner; the slow block against the typical model must fail
+VIEWS_CHECK_DIR = $(BUILD)/$(REV)/views_check
+define view_check_rule
+$(BUILD)/%/views_check/block_func_$(1).tsv: $(BUILD)/%/final.gds scripts/check_views_block.tcl $$(LAYOUT_COMMON)
+	@echo "views check: block timing of $$* at the $(1) corner"
+	$$(call run_logged,$$(call check_views_block,$$*,$(1)),$(BUILD)/$$*/logs/views_check_block_$(1).log)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_check_rule,$(corner))))
+
+views-check: $(addprefix $(BUILD)/$(REV)/views/,$(VIEWS)) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/block_func_$(corner).tsv)
+	@for corner in $(VIEW_CORNERS); do $(call check_views,$(REV),$$corner,$$corner) > $(VIEWS_CHECK_DIR)/top_$$corner.log 2>&1; status=$$?; tail -1 $(VIEWS_CHECK_DIR)/top_$$corner.log; [ $$status -eq 0 ] || exit 1; done
+
+views-check-broken: $(BUILD)/$(REV)/views/jiaxing_sch_func_typical.lib $(VIEWS_CHECK_DIR)/block_func_slow.tsv
+	$(call expect_failure,$(call check_views,$(REV),slow,typical),$(VIEWS_CHECK_DIR)/broken.log,arcs differ by more than)
 
 # Equivalence of the final netlist with the RTL, with scan_en held low and the scan outputs left out
 .PHONY: equiv equiv-broken

@@ -34,13 +34,29 @@ empty cell and you must merge the macro's own layout at chip level. The SRAM's t
 typical-only, so every timing model takes its delays from the typical view, with 10% of
 margin on each side, and the SRAM's share of a model is an estimate.
 
-The abstract blocks every layer from M1 to M7 over the whole block and carries the signal
-pins and the M7 supply straps. The constraints are written out from the routed layout, so
-the port budgets name the register clock pin that stands at the mean arrival, and they
-need nothing from the build. Each timing model is written in a session that loads only its
-own corner, from the constraints without their input drivers, so that the clock-to-output
-and the checks at the ports are the block's alone and your drivers add their own
-transition. The models carry the clock tree's insertion delay in their arcs.
+The abstract obstructs every occupied layer over the whole block, except the monitor
+keep-out on M1 to M4 and the device layers and the access patch on M5 to M7 (see Monitor
+keep-out). It carries the signal pins, the M7 supply straps, and the M5 and M6 straps and
+V5 cuts in the access patch as further ports of VDD and VSS. The constraints are written out
+from the routed layout, so the port budgets name the register clock pin that stands at the
+mean arrival, and they need nothing from the build. Each timing model is written in a
+session that loads only its own corner, from the constraints without their input drivers,
+so that the clock-to-output and the checks at the ports are the block's alone and your
+drivers add their own transition. The models carry the clock tree's insertion delay in
+their arcs.
+
+The setup and hold arcs of a model include the block's 5% on-chip-variation derates, but
+the clock-to-output arcs do not. Derate the macro's delays by 5% late and 5% early, as the
+block's constraints derate its own cells, or its clock-to-output at SS reads about 21 ps
+early on the late side and as much late on the early side.
+
+``make views-check`` reads the abstract and each corner's func model into an empty top,
+places the block, checks that every port has its pin on the edge and layer of the table in
+Pins and edges, and times 42 port arcs of 20 ports (intake, grants, crossbar select, egress
+stop and AHB; setup and hold at inputs, late and early clock-to-output) against the routed
+block's own timing at the same corner, with the block's port slews and loads. It fails when
+any arc differs by more than 3 ps. ``make views-check-broken`` compares the slow block with
+the typical model and must fail.
 
 Pins and edges
 --------------
@@ -199,7 +215,37 @@ Monitor keep-out
 ----------------
 
 A 24 x 24 um area from (39.106, 79.260) to (63.106, 103.260) um is kept for the chip's
-process and thermal monitor. It holds no cells of the block and no routing on M1 to M4, and
-no cell row or rail runs through it. The block's own M5 to M7 straps and wires do cross it,
-so the monitor's supply and signals must reach it on tracks that you agree with the block,
-which reserves none today.
+process and thermal monitor. It holds no cells of the block and no wiring of the block on
+M1 to M4, and no cell row or rail runs through it, so you can place the monitor anywhere in
+it and route to it on M1 to M4. The block's straps, and its signal and clock wires, cross it
+on M5 to M7, except over the access patch.
+
+The access patch is a 4 x 4 um square from (59.106, 87.260) to (63.106, 91.260) um, at the
+keep-out's east edge. The block keeps it free of signal and clock wiring on M5, M6 and M7
+(routing obstructions that bar all but the supply nets), so you can drop via stacks from M8
+to M4 there and continue on M4 into the keep-out. The abstract leaves it open on M5 to M7.
+The tracks in the patch are those of the platform's grid: M5 and M7 vertical at 0.048 and
+0.064 um pitches, M6 horizontal at 0.064 um.
+
+=====  ======  ==============================  ====================
+Layer  Net     Strap in the patch (um)         Width
+=====  ======  ==============================  ====================
+M5     VSS     x = 60.720 to 60.840            0.120, north to south
+M5     VDD     x = 60.912 to 61.032            0.120, north to south
+M6     VSS     y = 87.849 to 88.137            0.288, west to east
+M6     VDD     y = 88.233 to 88.521            0.288, west to east
+=====  ======  ==============================  ====================
+
+The monitor may tap these straps for its supply, with V4 cuts down to its own M4 pins. The
+straps of each net are joined by V5 cuts at their crossing, which the abstract lists as
+ports. Note that the block's IR-drop figures do not include the monitor's current, so the
+drop that the monitor adds on these straps must be checked at the chip, or the monitor fed
+from your M8 through the patch.
+
+``make monitor-access`` shows the access with the abstract alone: it places the block and a
+20 x 20 um stand-in monitor centred in the keep-out in an empty top, checks that no
+obstruction or pin of the block overlaps the monitor, and routes four signal nets from top
+pins on M8 and M9 through the patch to the monitor's M4 pins. It fails on any overlap, any
+unrouted net or router violation, or any top wire over the block outside the keep-out on
+M1 to M4 or outside the patch on M5 to M7. ``make monitor-access-broken`` runs it on a copy
+of the abstract with the keep-out closed, which must fail.
