@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 jobs=${SIGNOFF_JOBS:-8}
+LAYOUT_THREADS=${LAYOUT_THREADS:-7}
 passed=0
 failed=0
 failures=()
@@ -31,10 +32,13 @@ run() {
   fi
 }
 
-# Layouts, views and the project's own checks
-for revision in final base; do
-  run "finish-$revision" make finish REV="$revision" BUILD="$build"
-  run "views-$revision" make views REV="$revision" BUILD="$build"
+# Layout of one revision to GDS and its views, with the project's own checks
+revision_lane() {
+  local revision=$1
+  run "finish-$revision" make finish REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
+  run "views-$revision" make views REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
+  run "views-check-$revision" make views-check REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
+  run "monitor-access-$revision" make monitor-access REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
   run "cts-check-$revision" make cts REV="$revision" BUILD="$build"
   run "floorplan-def-$revision" make "$build/$revision/1_floorplan.def" REV="$revision" BUILD="$build"
   run "utilization-$revision" python3 scripts/check_floorplan.py "$build/$revision/1_floorplan.def" --rev "$revision" --only aspect,utilization
@@ -44,8 +48,28 @@ for revision in final base; do
   run "equiv-$revision" make equiv REV="$revision" BUILD="$build"
   run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
   run "reset-x-$revision" make reset-x REV="$revision" BUILD="$build"
+}
+
+# Set the outline from the final revision, then lay out both revisions side by side
+run outline make outline REV=final BUILD="$build" THREADS=8
+start=$SECONDS
+revision_lane final > "$build/signoff-logs/lane-final.out" 2>&1 &
+final_pid=$!
+revision_lane base > "$build/signoff-logs/lane-base.out" 2>&1 &
+base_pid=$!
+wait $final_pid $base_pid
+for revision in final base; do
+  cat "$build/signoff-logs/lane-$revision.out"
+  passed=$((passed + $(grep -c ' passed in ' "$build/signoff-logs/lane-$revision.out")))
+  failed=$((failed + $(grep -c ' FAILED in ' "$build/signoff-logs/lane-$revision.out")))
+  failures+=($(sed -n 's/^signoff: \(.*\) FAILED in .*/\1/p' "$build/signoff-logs/lane-$revision.out"))
 done
+echo "signoff: layouts and checks done in $((SECONDS - start)) s"
+
+# Checks across the revisions and on bad inputs
 run compare-revisions python3 scripts/compare_revisions.py "$build/base/final.def" "$build/final/final.def"
+run monitor-access-broken make monitor-access-broken REV=final BUILD="$build"
+run views-check-broken make views-check-broken REV=final BUILD="$build"
 
 # The sign-off command, one whole run at a time
 for revision in final base; do
@@ -56,5 +80,5 @@ done
 if [ $failed -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
 fi
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed in $SECONDS s"
 [ $failed -eq 0 ]
