@@ -37,3 +37,6 @@ check_views_block = CORNER=$(2) BLOCK_DB=$(BUILD)/$(1)/$(FINAL).odb BLOCK_SPEF=$
 
 # check_views REV CORNER MODEL_CORNER: the abstract and one timing model in an empty top, by laypnr
 check_views = VIEW_DIR=$(BUILD)/$(1)/views CORNER=$(2) MODEL_CORNER=$(3) CHECK_DIR=$(BUILD)/$(1)/views_check $(LAYOUT) scripts/check_views.tcl
+
+# check_sram_margin REV CORNER: slack of the SRAMs' own paths in the routed block, by laypnr
+check_sram_margin = REV=$(1) CORNER=$(2) BLOCK_DB=$(BUILD)/$(1)/$(FINAL).odb BLOCK_SPEF=$(BUILD)/$(1)/$(FINAL).spef SDC_FILE=$(SDC) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) scripts/sram_margin.tcl
