@@ -752,7 +752,8 @@ def check_layers_supply(ctx):
 FLOP = re.compile(r'^(DFF|SDF)')
 SCAN_FLOP = re.compile(r'^SDF')
 LATCH = re.compile(r'^(DHL|DLL)')
-REPEATER = re.compile(r'^(BUF|INV|HB)')
+REPEATER = re.compile(r'^(BUF|INV|CKINV|HB)')
+INVERTER = re.compile(r'^(INV|CKINV)')
 
 
 class Netlist:
@@ -780,7 +781,7 @@ class Netlist:
         return self.pins_of[component].get(outputs[0])
 
     def inverts(self, component):
-        return self.design.components[component].master.startswith('INV')
+        return bool(INVERTER.match(self.design.components[component].master))
 
     def sinks(self, net, pin_name):
         """Scan flop pins named pin_name and output ports reached from net through repeaters,
