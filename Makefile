@@ -222,6 +222,19 @@ views-check: $(addprefix $(BUILD)/$(REV)/views/,$(VIEWS)) $(foreach corner,$(VIE
 views-check-broken: $(BUILD)/$(REV)/views/jiaxing_sch_func_typical.lib $(VIEWS_CHECK_DIR)/block_func_slow.tsv
 	$(call expect_failure,$(call check_views,$(REV),slow,typical),$(VIEWS_CHECK_DIR)/broken.log,arcs differ by more than)
 
+# SRAM timing margin of the routed block, one report per corner
+.PHONY: sram-margin
+SRAM_CORNERS ?= slow typical
+sram-margin: $(foreach corner,$(SRAM_CORNERS),$(BUILD)/$(REV)/reports/sram_margin_$(corner).txt)
+
+define sram_margin_rule
+$(BUILD)/%/reports/sram_margin_$(1).txt: $(BUILD)/%/final.gds scripts/sram_margin.tcl $$(LAYOUT_COMMON)
+	@echo "check: SRAM margin of $$* at the $(1) corner"
+	$$(call run_logged,$$(call check_sram_margin,$$*,$(1)),$(BUILD)/$$*/logs/sram_margin_$(1).log)
+	@tail -1 $(BUILD)/$$*/logs/sram_margin_$(1).log
+endef
+$(foreach corner,$(SRAM_CORNERS),$(eval $(call sram_margin_rule,$(corner))))
+
 # Equivalence of the final netlist with the RTL, with scan_en held low and the scan outputs left out
 .PHONY: equiv equiv-broken
 EQUIV_NETLIST ?= $(BUILD)/$(REV)/final.v
@@ -263,6 +276,12 @@ picture: $(BUILD)/$(REV)/$(PICTURE_STAGE).def
 	@mkdir -p $(BUILD)/pictures doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).log 2>&1
 	convert $(BUILD)/pictures/$(REV)_$(PICTURE_STAGE).png -resize 480x -colors 64 doc/images/$(REV)_$(PICTURE_STAGE).png
+
+# Floorplan picture for doc/images: SRAMs, keep-out and access patch, signal pins and cell density
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/$(REV)/5_place.def
+	@mkdir -p doc/images
+	python3 scripts/floorplan_picture.py $< doc/images/$(REV)_floorplan.png
 
 # Floorplan DEF, for the check of the starting utilization
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb flow/floorplan_def.tcl

@@ -39,6 +39,7 @@ revision_lane() {
   run "views-$revision" make views REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
   run "views-check-$revision" make views-check REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
   run "monitor-access-$revision" make monitor-access REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
+  run "sram-margin-$revision" make sram-margin REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
   run "cts-check-$revision" make cts REV="$revision" BUILD="$build"
   run "floorplan-def-$revision" make "$build/$revision/1_floorplan.def" REV="$revision" BUILD="$build"
   run "utilization-$revision" python3 scripts/check_floorplan.py "$build/$revision/1_floorplan.def" --rev "$revision" --only aspect,utilization
