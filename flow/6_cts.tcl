@@ -32,12 +32,14 @@ foreach inst [$block getInsts] {
 }
 puts "flow: took [llength $sram_clock_pins] SRAM clock pins off the clock net"
 
-# Build the tree
+# Build the tree.
+# Aim at 35 ps at the register pins, well under the 60 ps limit at TT: with an aim of 50,
+# leaves whose wires run over an SRAM column reached 51 ps once routed.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 25 \
-  -max_slew 50
+  -max_slew 35
 
 # Find the leaf buffers of the free-running tree, those not behind a clock gate
 set free_nets [list $clock_net]
