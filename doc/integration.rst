@@ -56,7 +56,10 @@ Pins and edges, and times 42 port arcs of 20 ports (intake, grants, crossbar sel
 stop and AHB; setup and hold at inputs, late and early clock-to-output) against the routed
 block's own timing at the same corner, with the block's port slews and loads. It fails when
 any arc differs by more than 3 ps. ``make views-check-broken`` compares the slow block with
-the typical model and must fail.
+the typical model and must fail. In ``make signoff`` at d4203c8 all 1,309 pins stood on
+their edges and layers, and the largest differences were 0.35, 0.54 and 0.38 ps (base) and
+0.29, 0.80 and 0.46 ps (final) at SS, TT and FF, while the broken run failed with 39 of 42
+arcs beyond 3 ps.
 
 Pins and edges
 --------------
@@ -141,6 +144,21 @@ operation, cycle 0, starts at the second rising edge at which ``rst_n`` is sampl
 From cycle 0 to cycle 31 every SRAM is cleared, intake notices are ignored until cycle 32,
 and the intake credits come back in cycles 32 to 35.
 
+The outputs take these values while the internal reset is in effect and after it:
+
+========================================  ==========================  ==========================
+Output                                    In reset                    After reset
+========================================  ==========================  ==========================
+``gnt_valid``, ``xbar_valid``             0                           pulses from the first grant
+``gnt_output``, ``xbar_input``            identity (i for input i)    identity in cycle 0
+``in_credit``                             0                           0 to cycle 31, 1 in cycles
+                                                                      32 to 35
+``ahb_hreadyout``, ``ahb_hresp``          1 and 0 with no transfer    as the bus runs
+                                          pending
+========================================  ==========================  ==========================
+
+No grant can be made during the sweep, because every weight is 0 after reset.
+
 Inside the block ``rst_n`` is bound to 386 ps from the pin to the first synchronizer stage.
 
 AHB bus
@@ -211,6 +229,12 @@ a QN output, and the chain order and lengths are listed in
 ``build/REV/reports/scan_chains.txt``. Shift at 100 MHz (10 ns) with ``scan_en`` high, and
 hold ``scan_en`` at 0 in functional operation, where capture runs at 851 ps.
 
+In shift, ``scan_en`` opens every clock gate through its test enable and selects the scan
+input of every flop, so the functional inputs and ``rst_n`` do not disturb the chains.
+The shift constraints give every port 40% of the 10 ns period outside the block. In
+functional operation and in capture, ``scan_en`` is held at 0, and the functional
+constraints apply.
+
 Monitor keep-out
 ----------------
 
@@ -249,3 +273,29 @@ pins on M8 and M9 through the patch to the monitor's M4 pins. It fails on any ov
 unrouted net or router violation, or any top wire over the block outside the keep-out on
 M1 to M4 or outside the patch on M5 to M7. ``make monitor-access-broken`` runs it on a copy
 of the abstract with the keep-out closed, which must fail.
+
+SRAM margin
+-----------
+
+The SRAM (``fakeregfile_32x46``) has a typical view only, so every corner times it with the
+typical tables, derated by 10% late and 10% early on its delays. ``make sram-margin`` reports
+the worst slack of the paths that the 32 SRAMs launch and capture, and the SRAM value at
+which each would reach zero. The table gives the figures at SS from ``make signoff`` at
+d4203c8, as Liberty values (before the derate). The checks carry no derate.
+
+========  ===========================  =========  =============  ===============
+Revision  Path and SRAM value          Slack      Value now      Value at zero
+========  ===========================  =========  =============  ===============
+base      read data, clock-to-output   46.8 ps    218.0 ps       at most 260.6 ps
+base      write and address, setup     111.9 ps   50.0 ps        at most 161.9 ps
+base      address, hold                65.1 ps    50.0 ps        at most 115.1 ps
+final     read data, clock-to-output   45.8 ps    218.0 ps       at most 259.6 ps
+final     write and address, setup     115.1 ps   50.0 ps        at most 165.1 ps
+final     address, hold                73.7 ps    50.0 ps        at most 123.7 ps
+========  ===========================  =========  =============  ===============
+
+The read paths bind: a real memory whose clock-to-output at SS exceeds 260 ps (19% above
+the typical view) breaks setup on the path from the read data into ``update_entry`` of the
+queue state, at ``g_in[22]`` in both revisions. The hold of the read data is not at risk,
+since it holds with any clock-to-output above 1.4 ps. At TT the read path has 197.8 ps
+(base) and 201.1 ps (final) of slack, and the address hold 29.5 ps and 37.8 ps.

@@ -31,3 +31,17 @@ signoff,base,3294b00,47.0,0.0,5.9,,0,13441.1,whole sign-off: SIGNOFF PASS
 signoff,final,7805445,38.6,0.0,4.1,,0,14541.6,whole sign-off: SIGNOFF PASS; same layout as at 0cf5c7c
 signoff,base,e7bca12,,,,,0,,--only drc --seed 2: another 57 windows; pass
 signoff,final,e7bca12,,,,,0,,--only drc --seed 2: another 57 windows; pass
+groute,base,trial,-123.9,-1107.9,6.4,0,,13525.6,8 x 8 um access patch trial with the tree of b9029b0; 491 tracks of overflow left to the incremental reroute
+groute,final,trial,-2.8,-2.8,7.2,0,,14635.5,8 x 8 um access patch trial with the tree of b9029b0
+route,base,trial,,,,0,10,13525.6,8 x 8 um trial: 10 shorts of the straps with the access obstructions
+route,final,trial,,,,0,10,14635.5,8 x 8 um trial: 10 shorts of the straps with the access obstructions
+groute,base,trial,-3.4,-38.8,5.1,0,,13484.2,4 x 4 um access patch barring signal nets only; tree of b9029b0 (aim 50 ps)
+route,base,trial,33.4,0.0,5.9,0,0,13484.2,4 x 4 um access patch; tree of b9029b0; clock slew 45.9 ps raw at TT
+groute,final,trial,5.4,0.0,7.3,0,,14480.3,4 x 4 um access patch barring signal nets only; tree of b9029b0 (aim 50 ps)
+route,final,trial,31.3,0.0,6.4,0,0,14480.3,4 x 4 um access patch; tree of b9029b0; clock slew 40.6 ps raw at TT
+cts,base,d4203c8,5.4,0.0,5.4,,,13485.0,tree aimed at 35 ps: latency 294.2 to 304.2 ps and skew 9.9 ps (SS estimate); 7 threads
+groute,base,d4203c8,5.8,0.0,4.8,0,,13639.9,
+route,base,d4203c8,23.5,0.0,6.6,0,0,13639.9,9_finish figure; sign-off --only slack: +23.5 ps setup and +5.9 ps hold
+cts,final,d4203c8,2.2,0.0,5.4,,,14639.1,tree aimed at 35 ps: latency 299.0 to 316.9 ps and skew 17.9 ps (SS estimate); 7 threads
+groute,final,d4203c8,-0.1,-0.1,6.7,0,,14789.4,
+route,final,d4203c8,10.5,0.0,5.3,0,0,14789.4,9_finish figure; sign-off --only slack: +14.9 ps setup and +5.1 ps hold
