@@ -67,10 +67,8 @@ Final: latency, skew        246.1 to 270.0 ps,   299.0 to 316.9 ps,
                             23.9 ps              17.9 ps
 Base: clock buffers         716                  1,425
 Routed setup WNS (flow)     base 33.4 ps,        base 23.5 ps,
-                            final 31.3 ps (1)    final 10.5 ps
+                            final 31.3 ps        final 10.5 ps
 ==========================  ===================  ===================
-
-(1) With the first, 8 x 8 um access patch ("Monitor access through the keep-out").
 
 The latency and skew are the tree builder's own report (CTS-0901) with estimated wires.
 The routed WNS is the flow's ``9_finish`` figure at SS; sign-off's figures are in the run
