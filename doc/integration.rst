@@ -125,11 +125,11 @@ The timing models carry the routed values in their arcs.
 ========  ===============  ===============  ===============
 Revision  SS mean          TT mean          FF mean
 ========  ===============  ===============  ===============
-base      244.7 ps         182.9 ps         148.5 ps
-final     243.7 ps         181.9 ps         147.3 ps
+base      291.4 ps         218.1 ps         176.6 ps
+final     302.3 ps         226.4 ps         183.8 ps
 ========  ===============  ===============  ===============
 
-The registers spread by at most 28.5 ps at SS, and the port registers lie at most 20.8 ps
+The registers spread by at most 22.1 ps at SS, and the port registers lie at most 11.3 ps
 from the mean. Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded
 with 4 fF.
 

@@ -169,7 +169,7 @@ Timing budget
 
 Every register is an ASAP7 scan flop, and 15,556 of the final revision's 16,112 are
 ``SDFHx1_ASAP7_75t_L``. Its figures below are read from the SS LVT Liberty (0.63 V, 100 C) at a 40 ps clock slew, a 40 ps data slew and a
-load of 2.88 fF. The clock tree is built for a slew of at most 50 ps.
+load of 2.88 fF. The clock tree is built for a slew of at most 35 ps.
 
 ==========================================  ==========
 Item                                        ps
@@ -370,27 +370,31 @@ Clock tree
 ----------
 
 One tree is built for ``clk`` with BUFx4 to BUFx12f cells under a BUFx16f root, with a
-skew target of 25 ps and a slew limit of 50 ps, routed on M4 to M7 and priced on M5. Before the tree, the
+skew target of 25 ps and a slew aim of 35 ps, routed on M4 to M7 and priced on M5. The aim
+leaves room under the 60 ps limit at TT for leaves whose wires cross an SRAM column, which
+reached 51 ps with an aim of 50 ps ("Clock slew at the register pins"). Before the tree, the
 clock-tree stage puts a buffer on every data port and takes the SRAMs' ``rclk`` and
 ``wclk`` off the clock net, since the tree builder would give the macros a tree of their
 own, clocked well before the flops. Once the tree stands, the stage traces the
 free-running tree from the port through buffers alone, so that no leaf sits behind a clock
 gate. Each SRAM then gets a BUFx12f at its clock pins, fed by the net that feeds the
-nearest leaf buffer, so that it is clocked with the flops around it.
+nearest leaf buffer, so that it is clocked with the flops around it. Each net that takes
+SRAM clock buffers gets a BUFx16f driver, since the tree sized it without their 2.4 fF
+each.
 
 Port registers are those that take an input port's data or drive an output port. Their
 clock arrival must stay within the larger of 5% of the period and 30 ps of the registers'
 mean, which is 42.6 ps. The clock tree check measures it after the tree, midway between
-early and late ("First route of both revisions", section Clock tree):
+early and late ("Closure at one commit", layouts of d4203c8):
 
 ========  ======  ==============  =========  ===================  ===================
 Revision  Corner  Mean insertion  Skew, all  Furthest port        Furthest SRAM
                                   registers  register from mean   clock pin from mean
 ========  ======  ==============  =========  ===================  ===================
-base      SS      256.6 ps        28.8 ps    17.7 ps              16.5 ps
-base      FF      153.3 ps        24.0 ps    13.0 ps              13.2 ps
-final     SS      246.0 ps        24.7 ps    10.8 ps              14.8 ps
-final     FF      150.3 ps        19.5 ps    7.1 ps               8.8 ps
+base      SS      291.4 ps        20.1 ps    11.3 ps              16.5 ps
+base      FF      176.6 ps        13.6 ps    7.2 ps               13.0 ps
+final     SS      302.3 ps        22.1 ps    9.2 ps               21.0 ps
+final     FF      183.8 ps        19.3 ps    9.6 ps               14.1 ps
 ========  ======  ==============  =========  ===================  ===================
 
 The SRAM clock pins are timed with the macro's typical load, so their figures are
