@@ -44,7 +44,33 @@ The record was renewed for the slack figures of both revisions on the same layou
 Second run
 ----------
 
-RESULT_OF_SECOND_RUN
+``make signoff`` at 168472e, which differs from d4203c8 only in the record and the run
+records, built the same layouts: both final DEFs are byte for byte those of the first run.
+All 32 steps of the project's own passed again, the layouts in 672 s.
+
+.. code-block:: text
+
+   signoff: signoff-final passed in 4811 s
+   SIGNOFF PASS jiaxing_sch-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-base passed in 4231 s
+   SIGNOFF PASS jiaxing_sch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 34 passed, 0 failed in 9830 s
+
+The excerpts of both reports are in ``runs/excerpts/`` (``signoff_final_168472e.txt``,
+``signoff_base_168472e.txt``).
+
+=====================================  ==============  ==============
+Figure (sign-off)                      Base            Final
+=====================================  ==============  ==============
+Setup slack, worst mode and corner     +23.5 ps      +14.9 ps
+Hold slack, worst mode and corner      +5.9 ps       +5.1 ps
+Clock slew at TT (``clock_slew_ps``)   36.0 ps       27.1 ps
+Port registers from the mean           18.8 ps       19.4 ps
+Static IR drop                         2.72%         2.72%
+Power on the workload, estimate        286.3 mW      288.2 mW
+Mutants caught, all and control        28 of 30, 18 of 20        29 of 30, 19 of 20
+DRC violations, router violations      0, 0            0, 0
+=====================================  ==============  ==============
 
 CI time
 -------
@@ -54,5 +80,5 @@ CI laid out the two revisions one after the other, and the last landing's CI too
 coverage, mutant and simulation checks at 4 sign-off jobs, and the layout of each
 revision through routing with its checks at 7 threads. ``.ci/run`` on a clean clone at
 d4203c8, with an empty HOME, passed 38 steps with none failed in 30 min 43 s (1,842 s in
-``make ci``, 1,589 s of it in the three lanes), while the first ``make signoff`` laid out its own two revisions on the same
-machine. The lanes took 1,698 s of that in the run before (at 996d16a).
+``make ci``, 1,589 s of it in the three lanes), while the first ``make signoff`` laid out
+its own two revisions on the same machine. The lanes took 1,698 s of that in the run before (at 996d16a).

@@ -45,3 +45,6 @@ route,base,d4203c8,23.5,0.0,6.6,0,0,13639.9,9_finish figure; sign-off --only sla
 cts,final,d4203c8,2.2,0.0,5.4,,,14639.1,tree aimed at 35 ps: latency 299.0 to 316.9 ps and skew 17.9 ps (SS estimate); 7 threads
 groute,final,d4203c8,-0.1,-0.1,6.7,0,,14789.4,
 route,final,d4203c8,10.5,0.0,5.3,0,0,14789.4,9_finish figure; sign-off --only slack: +14.9 ps setup and +5.1 ps hold
+signoff,final,d4203c8,14.9,0.0,5.1,,0,14789.4,make signoff: 28 checks passed; FAIL on record only (setup 14.9 ps against the recorded 38.6 ps)
+signoff,final,168472e,14.9,0.0,5.1,,0,14789.4,make signoff after the renewed record: SIGNOFF PASS (29 passed); clock slew 27.1 ps
+signoff,base,168472e,23.5,0.0,5.9,,0,13639.9,make signoff: SIGNOFF PASS (29 passed); clock slew 36.0 ps

@@ -7,10 +7,13 @@ heaviest match, and issues grants to the ingress ports and selects to the crossb
 one flat ASAP7 block at 1.175 GHz with 32 queue-state SRAMs, built in two revisions:
 `base`, and `final` with the exhaustive-service limit rule.
 
-<img src="doc/images/final_9_finish.png" width="320" alt="Routed layout of the final revision">
+<img src="doc/images/final_floorplan.png" width="320" alt="Floorplan of the final revision">
 
-The picture is the routed final revision (146.016 x 182.520 um), drawn by `make picture`.
-The SRAM columns lie west of centre, the monitor keep-out at mid-height between them.
+The picture is the final revision's floorplan (146.016 x 182.520 um), drawn from its placed
+DEF by `make floorplan-picture`: the 32 SRAMs in four columns (blue), the monitor keep-out
+(red) with the chip's access patch at its east edge (orange), the signal pins on the four
+edges (purple) and the cell density (grey). The routed layouts are in
+[doc/images/](doc/images/) (`make picture PICTURE_STAGE=9_finish`).
 
 - Specification of ports and registers: [doc/interface.rst](doc/interface.rst)
 - Plan, floorplan, clocking and the RTL freeze: [doc/plan.rst](doc/plan.rst)
@@ -22,32 +25,37 @@ The SRAM columns lie west of centre, the monitor keep-out at mid-height between 
 
 ## Status
 
-**Signed off in both revisions.** The whole sign-off (`signoff run`, both modes, all three
-corners) gave SIGNOFF PASS for the base revision at 3294b00 and for the final revision at
-7805445, and `signoff/pending` is empty. The RTL is frozen at 344c8c4 with G = 1 and a
-die of 146.016 x 182.520 um (26,650.8 um2). The figures below come from those two runs and
-from the layout that `make finish` built at 0cf5c7c, whose layout inputs are those of
-e17b0e3. The runs are recorded in [runs/whole_signoff.rst](runs/whole_signoff.rst), with
-excerpts of their reports in [runs/excerpts/](runs/excerpts/).
+**Signed off in both revisions at 168472e.** One `make signoff` gave SIGNOFF PASS for the
+base and the final revision. The RTL is frozen at 344c8c4 with G = 1 and a die of
+146.016 x 182.520 um (26,650.8 um2). Every figure below comes from the one `make signoff` run at 168472e, in a
+clean clone with an empty `build/`: both layouts to GDS, the project's 32 checks (all
+passed) and the whole sign-off of each revision (both modes, all three corners). The run
+and the first attempt before it are recorded in [runs/closure.rst](runs/closure.rst), with
+excerpts of the reports in [runs/excerpts/](runs/excerpts/); the monitor access and the
+clock slew changes in [runs/monitor_access.rst](runs/monitor_access.rst) and
+[runs/clock_slew.rst](runs/clock_slew.rst). `signoff/pending` is empty.
 
 | Target | Requirement | Base | Final | Source |
 |---|---|---|---|---|
-| Setup, worst mode and corner | slack >= 0 at 851 ps | +47.0 ps | +38.6 ps | sign-off slack |
-| Hold, worst mode and corner | slack >= 0 | +5.9 ps | +4.1 ps | sign-off slack |
+| Setup, worst mode and corner | slack >= 0 at 851 ps | +23.5 ps | +14.9 ps | sign-off slack |
+| Hold, worst mode and corner | slack >= 0 | +5.9 ps | +5.1 ps | sign-off slack |
 | Cycles per decision | at most 4 | 4.000 | 4.000 | sign-off goals, workload run |
+| Die area | at most 26,651 um2 | 26,650.8 um2 | 26,650.8 um2 | sign-off goals |
 | Cells after synthesis | about 80,000 | 80,891 | 87,222 | sign-off figures |
-| SLVT share | at most 32% | 8.7% | 9.5% | Vt-mix check on the routed DEF |
+| SLVT share | at most 32% | 9.2% | 8.6% | Vt-mix check on the routed DEF |
 | Utilization at the floorplan | 58% final, about 54% base | 54.4% | 58.0% | floorplan check |
 | Outline | H = 1.25 W | 1.2500 | 1.2500 | floorplan check |
 | Static IR drop (TT) | at most 3% | 2.72% | 2.72% | sign-off ir |
-| Port registers from the mean clock arrival | 5% of the period, 42.6 ps | 22.3 ps | 16.0 ps | sign-off clocks |
-| Clock slew at TT | at most 60 ps | 56.5 ps | 37.3 ps | sign-off clocks |
+| Port registers from the mean clock arrival | 5% of the period, 42.6 ps | 18.8 ps | 19.4 ps | sign-off clocks |
+| Clock slew at TT | at most 60 ps | 36.0 ps | 27.1 ps | sign-off clocks |
 | Router violations, overflow | 0 | 0, 0 | 0, 0 | routed check, global route log |
 | DRC and LVS | clean | pass | pass | sign-off drc and lvs |
+| Monitor keep-out and access patch | free of cells and block wiring | pass | pass | floorplan check, `make monitor-access` |
 | RTL lines and branches covered | 90% | 100%, 100% | 100%, 100%, one branch excluded | sign-off coverage |
-| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
-| Power on the workload (TT), estimate | none | 284.6 mW | 286.9 mW | sign-off power |
+| Mutants caught, all and control | 85% and 70% | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| Power on the workload (TT), estimate | none | 286.3 mW | 288.2 mW | sign-off power |
 | Routed netlist against the RTL | equal | proved | proved | sign-off equiv, `make equiv` |
+| Views against the routed block | within 3 ps | 0.54 ps | 0.80 ps | `make views-check`, 42 arcs a corner |
 
 The SRAM has a typical-only model, so its timing, power and drop are estimates. What stays
 open or was not checked:
@@ -58,11 +66,11 @@ open or was not checked:
   finished. The walk offset of value 27 first moves after 862,560 slots, beyond any run.
 - Coverage excludes one branch, the served count saturating after 65,535 slots on one
   pair, with its reason in `signoff/jiaxing_sch.final.toml`.
-- Hold closes by 4.1 to 5.9 ps at FF, and the base revision's clock slew at TT is 56.5 ps
-  against 60 ps.
-- The DRC deck ran on 57 of 285 windows in each whole run, and on a second draw of 57
-  (`--only drc --seed 2`) after it, both clean, so at most 114 windows were checked in each
-  revision. LVS traced wires to the cells' pins, since ASAP7 has no LVS deck.
+- Hold closes by 5.1 ps (final) and 5.9 ps (base) at FF, and setup by 14.9 ps
+  (final) at SS since the clock tree was aimed at 35 ps of slew.
+- The DRC deck samples 57 of its 285 windows in each whole run. LVS traces wires to the
+  cells' pins, since ASAP7 has no LVS deck.
+- The monitor's supply current is not in the block's IR-drop analysis.
 - AHB registers use load enables rather than gated clocks, because their units take no
   scan enable.
 
@@ -85,6 +93,10 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make place REV=final` | placed database and DEF |
 | `make finish REV=final` | routed database, final DEF, netlist and GDS |
 | `make views REV=final` | hand-off views in `build/final/views/` |
+| `make views-check REV=final` | abstract pins and each corner's model against the routed block |
+| `make monitor-access REV=final` | the chip's route to the monitor through the abstract |
+| `make sram-margin REV=final` | slack of the SRAMs' paths and the SRAM values that end it |
+| `make floorplan-picture REV=final` | floorplan picture in `doc/images/` |
 | `make equiv REV=final` | routed netlist proved against the RTL |
 | `make scan-shift REV=final` | scan shift through every chain of the latest netlist |
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
@@ -104,4 +116,5 @@ It runs the function checks, coverage and mutants of both revisions, the project
 checks on their bad inputs, the layout of both revisions through routing with the
 floorplan, clock tree and routing checks, the early sign-off on each placed DEF, the
 equivalence proof and the scan shift on each routed netlist, and ends with a line
-`N passed, N failed`.
+`N passed, N failed`. The two layouts and the function checks run side by side, at 7
+threads a layout; a clean clone took 30 min 43 s at d4203c8 (runs/closure.rst).
