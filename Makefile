@@ -264,10 +264,12 @@ equiv-broken: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
 ci:
 	bash scripts/ci.sh
 
-# Both revisions from the RTL to GDS and views, the project's checks and the whole sign-off, outside CI
+# Both revisions from the RTL to GDS and views, the project's checks and the whole sign-off, outside CI.
+# RELEASE=1 applies the release bars to the whole runs.
 .PHONY: signoff
+RELEASE ?= 0
 signoff:
-	bash scripts/signoff.sh
+	RELEASE=$(RELEASE) bash scripts/signoff.sh
 
 # Layout pictures for doc/images, drawn at 0.1 um a pixel and reduced to 480 pixels wide
 .PHONY: picture

@@ -3,11 +3,17 @@
 #
 # Builds each revision to GDS and its hand-off views, runs the project's own checks
 # on the layouts, then one whole sign-off run a revision, one after the other.
+# With RELEASE=1 the whole runs apply the release bars (--release), under which
+# an item on the pending list fails.
 set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 jobs=${SIGNOFF_JOBS:-8}
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
 LAYOUT_THREADS=${LAYOUT_THREADS:-7}
 passed=0
 failed=0
@@ -74,7 +80,7 @@ run views-check-broken make views-check-broken REV=final BUILD="$build"
 
 # The sign-off command, one whole run at a time
 for revision in final base; do
-  run "signoff-$revision" signoff run signoff/jiaxing_sch.toml -D rev="$revision" -j "$jobs"
+  run "signoff-$revision" signoff run signoff/jiaxing_sch.toml -D rev="$revision" -j "$jobs" "${release[@]}"
   grep -E '^SIGNOFF ' "$build/signoff-logs/signoff-$revision.log"
 done
 
