@@ -56,10 +56,10 @@ Pins and edges, and times 42 port arcs of 20 ports (intake, grants, crossbar sel
 stop and AHB; setup and hold at inputs, late and early clock-to-output) against the routed
 block's own timing at the same corner, with the block's port slews and loads. It fails when
 any arc differs by more than 3 ps. ``make views-check-broken`` compares the slow block with
-the typical model and must fail. In ``make signoff`` at d4203c8 all 1,309 pins stood on
-their edges and layers, and the largest differences were 0.35, 0.54 and 0.38 ps (base) and
-0.29, 0.80 and 0.46 ps (final) at SS, TT and FF, while the broken run failed with 39 of 42
-arcs beyond 3 ps.
+the typical model and must fail. In ``make signoff`` at 168472e all 1,309 pins stood on
+their edges and layers, and the largest differences were 0.54, 0.38 and 0.35 ps (base) and
+0.80, 0.46 and 0.29 ps (final) at SS, TT and FF, each on a late clock-to-output arc, while
+the broken run failed with 39 of 42 arcs beyond 3 ps.
 
 Pins and edges
 --------------
@@ -99,10 +99,10 @@ VSS      3.080 + 10.8k, k = 0 to 13   M7, 0.544 um
 The block takes 3% of the supply as its own static IR drop on each rail, 21 mV at 0.7 V,
 counted from these straps down to the cells, with 1.5 mW assumed for each SRAM. The drop in
 the chip's grid up to the straps adds to it, so your budget for the chip must leave the
-block its 21 mV. Sign-off measures 2.69% on VDD and 2.72% on VSS in both revisions, and
-285 mW (base) to 287 mW (final) on the workload at the typical corner, 255 mW of it in the
-SRAMs. These rest on the SRAM model's power and are estimates ("Whole sign-off of both
-revisions").
+block its 21 mV. In ``make signoff`` at 168472e the sign-off measured at most 2.72%
+(19.1 mV) in both revisions, and 286.3 mW (base) and 288.2 mW (final) on the workload at
+the typical corner, 254.9 mW of it in the SRAMs. These rest on the SRAM model's power and
+are estimates ("Closure at one commit").
 
 Clock
 -----
@@ -281,7 +281,7 @@ The SRAM (``fakeregfile_32x46``) has a typical view only, so every corner times 
 typical tables, derated by 10% late and 10% early on its delays. ``make sram-margin`` reports
 the worst slack of the paths that the 32 SRAMs launch and capture, and the SRAM value at
 which each would reach zero. The table gives the figures at SS from ``make signoff`` at
-d4203c8, as Liberty values (before the derate). The checks carry no derate.
+168472e (the same as at d4203c8), as Liberty values (before the derate). The checks carry no derate.
 
 ========  ===========================  =========  =============  ===============
 Revision  Path and SRAM value          Slack      Value now      Value at zero

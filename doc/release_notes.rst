@@ -1,0 +1,178 @@
+Jiaxing-SCH release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 hands both revisions of the block, ``base`` and ``final``, to chip
+integration: the same die of 146.016 x 182.520 um, the same 1,309 signal pins, the same
+monitor keep-out and the same 32 SRAM places, with the final revision adding the
+exhaustive-service limit rule ("Jiaxing-SCH interface", Limit registers).
+
+Release 1.0 is the commit that adds these notes. Its RTL, constraints, flow and sign-off
+configuration are those of 168472e, where one ``make signoff`` from a clean clone signed
+off both revisions; the commits since change only documents, run records, pictures and the
+option that runs the whole sign-offs with the release bars. The release runs, one whole
+sign-off of each revision with ``--release`` at the release commit, are recorded in
+``runs/release.rst``, and the README names the commit and their verdicts.
+
+What the hand-off holds
+-----------------------
+
+No view is committed. Each is rebuilt from the repository, and ``make views REV=base`` and
+``make views REV=final`` write them into ``build/REV/views/`` from the revision's routed
+layout. The cell is ``jiaxing_sch`` in both revisions.
+
+===============================  ===========================================================
+View                             File
+===============================  ===========================================================
+GDS                              ``jiaxing_sch.gds``, the SRAMs as empty cells
+                                 ``fakeregfile_32x46`` to be merged with the memory's layout
+LEF abstract                     ``jiaxing_sch.lef``, with the monitor keep-out open on M1 to
+                                 M4 and the access patch open on M5 to M7
+Netlist                          ``jiaxing_sch.v``, with scan chains, clock tree and port
+                                 buffers
+Parasitics                       ``jiaxing_sch.spef``
+Constraints                      ``jiaxing_sch_func.sdc`` and ``jiaxing_sch_shift.sdc``
+Timing models                    ``jiaxing_sch_MODE_CORNER.lib`` for ``func`` and ``shift``
+                                 at ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF), each
+                                 written in a session with only its own corner loaded
+===============================  ===========================================================
+
+With the views go the documents that a chip team needs and that the views do not carry:
+
+- "Jiaxing-SCH interface": ports, timing of each interface, registers and behaviour.
+- "Jiaxing-SCH integration notes": views, pins and edges, power straps and the block's IR
+  budget, clock insertion delay at each corner and how the port budgets count from it,
+  reset, AHB, scan chains and modes, the monitor keep-out and its access patch, and the
+  SRAM margin.
+- "Jiaxing-SCH plan": the floorplan, clocking and margins behind the layout.
+- The sign-off configuration in ``signoff/`` and the constraints in ``constraints/``.
+
+How to build it
+---------------
+
+The tools that the build needs are listed in the README (Building) and, with their
+versions and the step each runs, in ``tools/README.rst``. ``build/`` should be a link to a
+folder outside the checkout.
+
+.. code-block:: text
+
+   make signoff RELEASE=1     # both revisions to GDS and views, the project's checks,
+                              # and a whole sign-off of each with the release bars
+   make views REV=final       # the views of one revision alone, after its layout
+
+In the run at 168472e (``make signoff``, clean clone, 15 cores) the layouts of both
+revisions took 672 s side by side at 7 threads each, and the whole sign-offs 4,811 s
+(final) and 4,231 s (base) one after the other at 8 jobs; 9,830 s in all
+(``runs/closure.rst``). The layouts are repeatable at a fixed thread count: two runs at 7
+threads gave byte-identical final DEFs.
+
+Targets and measured figures
+----------------------------
+
+Every figure is from ``make signoff`` at 168472e (``runs/closure.rst``), except where the
+source names another run.
+
+========================================  ====================  =================  =================  ==============================
+Target                                    Requirement           Base               Final              Source
+========================================  ====================  =================  =================  ==============================
+Setup slack, worst mode and corner        >= 0 at 851 ps        +23.5 ps (SS)      +14.9 ps (SS)      sign-off slack
+Hold slack, worst mode and corner         >= 0                  +5.9 ps (FF)       +5.1 ps (FF)       sign-off slack
+Cycles per decision                       at most 4             4.000              4.000              sign-off goals
+Die area                                  at most 26,651 um2    26,650.8 um2       26,650.8 um2       sign-off goals
+Cells after synthesis                     about 80,000          80,891             87,222             sign-off figures
+Static IR drop at TT, estimate            at most 3%            2.72%              2.72%              sign-off ir
+Port registers from the mean arrival      at most 42.6 ps       18.8 ps            19.4 ps            sign-off clocks
+Clock slew at TT                          at most 60 ps         36.0 ps            27.1 ps            sign-off clocks
+DRC, LVS                                  clean                 pass               pass               sign-off drc, lvs
+Router violations, overflow               0                     0, 0               0, 0               routed check
+Lines and branches covered                90%                   100%, 100%         100%, 100%         sign-off coverage
+Mutants caught, all and control           85% and 70%           28/30, 18/20       29/30, 19/20       sign-off mutants
+Routed netlist against the RTL            equal                 proved             proved             sign-off equiv, ``make equiv``
+Power on the workload at TT, estimate     none                  286.3 mW           288.2 mW           sign-off power
+Pins on their edges and layers            all                   1,309 of 1,309     1,309 of 1,309     ``make views-check``
+Models against the block, SS / TT / FF    within 3 ps           0.54 / 0.38 /      0.80 / 0.46 /      ``make views-check``, 42 arcs
+                                                                0.35 ps            0.29 ps            a corner
+Monitor reached through the patch         routed, 0 overlaps    pass               pass               ``make monitor-access``
+========================================  ====================  =================  =================  ==============================
+
+The checks of the views and of the monitor access are seen to fail on bad inputs in the
+same run: ``make views-check-broken`` (a typical model against the slow block) failed
+with 39 of 42 arcs beyond 3 ps, and ``make monitor-access-broken`` (the keep-out closed
+in the abstract) failed on placement, routing and the top's wires.
+
+What stays unchecked or estimated
+---------------------------------
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+In the run at 168472e four mutants of the base revision and two of the final revision
+survived the testbench (the run record "Whole sign-off of both revisions" traces each).
+Each was traced by reading the RTL; no proof of it finished.
+
+==============================================  ==========  ================================================
+Mutant                                          Revisions   Why no test reaches it
+==============================================  ==========  ================================================
+``sweep_active`` stuck at 1 in an SRAM read     both        The SRAM is then read in every cycle, but only
+enable (``sch_qstate``)                                     a read in a pop or an AHB read cycle is used,
+                                                            so no port changes. Only power shows it.
+Clock-gate reset inverted on a queue-state      base        The gate then opens in every cycle; each
+write-back stage (``sch_icg``)                              register behind it is read only under a valid
+                                                            flag that is not behind the gate.
+``phase_hold[3]`` stuck at 1 on the egress      base        The stop register then follows its sample a
+stop register (``sch_match``)                               cycle after phase 3 instead of a slot later;
+                                                            grants read it only in phase 0, when both hold
+                                                            the same value.
+Walk offset of value 27 moving the wrong way    both        Value 27 first moves after 32 x 31 x 30 x 29 =
+(``sch_walk``)                                              862,560 slots (3.45 million cycles), far beyond
+                                                            the bench's time budget.
+==============================================  ==========  ================================================
+
+The final revision's draw set aside one control mutant by the sign-off's rule, without
+proof (a change to a RAM's idle pins, unused reads, order of words or scan mode), and
+drew another in its place.
+
+Sampled and partial checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC: the deck ran on 57 of the die's 285 windows in each whole run. A second draw of 57
+  windows (``--only drc --seed 2`` at e7bca12) also passed in both revisions; the draws
+  may overlap, so at most 114 of 285 windows were checked. Markers in 12 rules that stock
+  blocks break too (32,884 base, 32,544 final) are not judged.
+- LVS: ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+  and no device was extracted. The SRAMs count as their LEF pins.
+- Equivalence: the routed netlist is proved against the RTL with ``scan_en`` at 0. Scan
+  shift is simulated through all 16 chains of the routed netlist instead
+  (``make scan-shift``). The sign-off's comparison of the RTL's registers leaves 61 of
+  47,954 compare points (base) and 62 of 52,178 (final), the grant counters of the
+  matcher, on 20,000 random cycles, not on a proof.
+- Coverage leaves out two points of the final revision in ``sch_limit``: the served count
+  saturating after 65,535 slots on one pair (262,140 cycles).
+- Crossings: paths along the scan chains are not searched, since ``scan_en`` is held at 0.
+- One set of RC rules serves the slow and the fast corner.
+
+Estimates that rest on the SRAM model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM ``fakeregfile_32x46`` has a typical timing view only. Every corner times it
+  with the typical tables, derated by 10% late and 10% early, so the slack of every path
+  to or from an SRAM is an estimate. The read path binds: a real memory whose
+  clock-to-output at SS exceeds about 260 ps (the typical view has 218 ps) breaks setup
+  ("Jiaxing-SCH integration notes", SRAM margin).
+- Power (286.3 mW base, 288.2 mW final at TT on the workload) takes 255 mW from the SRAM
+  model, and the activity comes from a simulation without cell delays, so glitch power is
+  left out.
+- The IR drop assumes 1.5 mW for each SRAM and ideal supplies at the 14 VDD and 14 VSS
+  straps on M7. The monitor's supply current is not in it.
+- The GDS holds the SRAMs as empty cells.
+
+Margins for the chip team
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold closes by 5.1 ps (final) and 5.9 ps (base) at FF, and setup by 14.9 ps (final)
+  at SS. Hold inside a block can read a few picoseconds worse in flat timing at the top
+  than alone; the block leaves no more margin than these figures.
+- The AHB registers use load enables, not gated clocks, because their units take no scan
+  enable.

@@ -23,6 +23,16 @@ edges (purple) and the cell density (grey). The routed layouts are in
 - Run records and the run table: [runs/](runs/)
 - Tools, their versions and which one runs each step: [tools/README.rst](tools/README.rst)
 
+## Release 1.0
+
+Release 1.0 hands both revisions to chip integration. The release notes,
+[doc/release_notes.rst](doc/release_notes.rst), give what the hand-off holds, how to build
+it, the targets against the measured figures and what stays unchecked or estimated. The
+release commit is the one that adds those notes; its RTL, constraints, flow and sign-off
+configuration are those signed off at 168472e. Its release runs, `make signoff RELEASE=1`
+from a clean clone (a whole sign-off of each revision with `--release`), are recorded in
+[runs/release.rst](runs/release.rst).
+
 ## Status
 
 **Signed off in both revisions at 168472e.** One `make signoff` gave SIGNOFF PASS for the
@@ -103,6 +113,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | `tests/run_bench.sh final` | every testbench run in Verilator |
 | `make ci` | the CI checks |
 | `make signoff` | both revisions from the RTL to GDS and views, the project's checks and a whole sign-off of each |
+| `make signoff RELEASE=1` | the same, with the release bars in each whole sign-off |
 
 `build/` should be a link to a folder outside the checkout, for example
 `ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision is
