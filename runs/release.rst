@@ -1,14 +1,85 @@
 Release runs of release 1.0
 ===========================
 
-The release runs of release 1.0 are one ``make signoff RELEASE=1`` in a clean clone of the
-release commit, with ``build/`` linked to an empty folder under ``/var/cache``: both
-layouts to GDS and views, the project's own checks, and a whole sign-off of each revision
-with the release bars:
+Release 1.0 is commit 3eb5251. Its release runs are one ``make signoff RELEASE=1`` in a
+fresh clone of that commit, with ``build/`` linked to an empty folder under
+``/var/cache``: the outline, both layouts to GDS and views side by side at 7 threads each,
+the project's own checks, and then a whole sign-off of each revision with the release
+bars, one after the other at 8 jobs:
 
 .. code-block:: text
 
    signoff run signoff/jiaxing_sch.toml -D rev=REV -j 8 --release
 
-At the release commit itself no release run has been made yet; its results are recorded
-here in the commit that follows it.
+Under ``--release`` an item on the pending list fails; ``signoff/pending`` is empty.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   signoff: layouts and checks done in 609 s
+   signoff: signoff-final passed in 4519 s
+   SIGNOFF PASS jiaxing_sch-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-base passed in 3813 s
+   SIGNOFF PASS jiaxing_sch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 34 passed, 0 failed in 9043 s
+
+Both reports carry ``"release": true`` and the verdict PASS, from signoff 1.6d. Excerpts of
+both runs are in ``runs/excerpts/`` (``release_final_3eb5251.txt`` and
+``release_base_3eb5251.txt``). The five checks not applicable are the same in both
+revisions and at 168472e: nothing is frozen, the kit has no antenna rules, no rebuilt view
+and no fault are listed, and no macro is a hardened block.
+
+The same layouts as at 168472e
+------------------------------
+
+The run rebuilt both revisions from the RTL. Every input that the sign-off reports list
+(RTL, testbench, SRAM model, constraints, design files, synthesized netlists, final
+DEFs and GDS)
+has the same SHA-256 digest as in the reports of ``make signoff`` at 168472e, and every
+sign-off figure is the same except the time of the RTL simulation (9.2 s against 9.6 s for
+the final revision, 9.1 s against 8.5 s for the base). All 32 steps of the project's own
+passed again, and their logs differ from those at 168472e only in run times and memory: the views agree with the routed blocks within 0.54,
+0.38 and 0.35 ps (base) and 0.80, 0.46 and 0.29 ps (final) at SS, TT and FF, with all
+1,309 pins on their documented edges and layers, and the broken view check failed with 39
+of 42 arcs beyond 3 ps. Every view of both revisions is byte for byte the one that
+``make signoff`` wrote at 168472e.
+
+=================================  ==========================================
+Figure (release runs at 3eb5251)   Base / final
+=================================  ==========================================
+Setup slack, worst mode, corner    +23.5 ps / +14.9 ps (SS)
+Hold slack, worst mode, corner     +5.9 ps / +5.1 ps (FF)
+Clock slew at TT                   36.0 ps / 27.1 ps
+Port registers from the mean       18.8 ps / 19.4 ps
+Static IR drop, estimate           2.72% / 2.72%
+Power on the workload, estimate    286.3 mW / 288.2 mW
+Mutants caught, all and control    28 of 30, 18 of 20 / 29 of 30, 19 of 20
+Lines and branches covered         100%, 100% / 100%, 100%
+DRC, LVS                           pass / pass (57 of 285 windows sampled)
+=================================  ==========================================
+
+Views
+-----
+
+The first 16 hex digits of the SHA-256 digest of each view, so that a rebuild can be
+compared. The two revisions' LEF abstracts are the same file, since they share the die,
+the pins, the keep-out and the SRAM places.
+
+==================================  ==================  ==================
+View                                Base                Final
+==================================  ==================  ==================
+``jiaxing_sch.gds``                 3acf164a7e66514d    3ccff0af0538c673
+``jiaxing_sch.lef``                 64c81e97c1f1e233    64c81e97c1f1e233
+``jiaxing_sch.v``                   2bc4281e407f3196    df52bf871c11e1f6
+``jiaxing_sch.spef``                091e16baef33379c    8ccbf081ace6ea44
+``jiaxing_sch_func.sdc``            67c7e5ece554e096    862df88886149da8
+``jiaxing_sch_shift.sdc``           2214e07abbaa52a8    6a8de2e22693ad17
+``jiaxing_sch_func_slow.lib``       4f6b23fb184ba3af    209e0eb01f74ae24
+``jiaxing_sch_func_typical.lib``    0d1cb0cef40da8fb    18f400c7b7d2e3b6
+``jiaxing_sch_func_fast.lib``       2ac1f4f68630dcae    2c7626bfb1ab94d8
+``jiaxing_sch_shift_slow.lib``      057955d5c87682b3    a3bb8c9f4e26aaf8
+``jiaxing_sch_shift_typical.lib``   a5dcd528dcd494a1    81bb7343f15ab215
+``jiaxing_sch_shift_fast.lib``      ebd05aca409b5655    dfe9b1df44c8e451
+==================================  ==================  ==================

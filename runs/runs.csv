@@ -48,3 +48,5 @@ route,final,d4203c8,10.5,0.0,5.3,0,0,14789.4,9_finish figure; sign-off --only sl
 signoff,final,d4203c8,14.9,0.0,5.1,,0,14789.4,make signoff: 28 checks passed; FAIL on record only (setup 14.9 ps against the recorded 38.6 ps)
 signoff,final,168472e,14.9,0.0,5.1,,0,14789.4,make signoff after the renewed record: SIGNOFF PASS (29 passed); clock slew 27.1 ps
 signoff,base,168472e,23.5,0.0,5.9,,0,13639.9,make signoff: SIGNOFF PASS (29 passed); clock slew 36.0 ps
+signoff,final,3eb5251,14.9,0.0,5.1,,0,14789.4,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts and views identical to 168472e
+signoff,base,3eb5251,23.5,0.0,5.9,,0,13639.9,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts and views identical to 168472e

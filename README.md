@@ -25,17 +25,20 @@ edges (purple) and the cell density (grey). The routed layouts are in
 
 ## Release 1.0
 
-Release 1.0 hands both revisions to chip integration. The release notes,
-[doc/release_notes.rst](doc/release_notes.rst), give what the hand-off holds, how to build
-it, the targets against the measured figures and what stays unchecked or estimated. The
-release commit is the one that adds those notes; its RTL, constraints, flow and sign-off
-configuration are those signed off at 168472e. Its release runs, `make signoff RELEASE=1`
-from a clean clone (a whole sign-off of each revision with `--release`), are recorded in
-[runs/release.rst](runs/release.rst).
+**Release 1.0 is commit 3eb5251, released with SIGNOFF PASS under `--release` in both
+revisions.** One `make signoff RELEASE=1` in a clean clone of 3eb5251 rebuilt both
+revisions from the RTL, passed all 32 of the project's own steps, and gave SIGNOFF PASS in
+the whole release run of the final (29 checks passed) and of the base revision (29
+passed), 9,043 s in all ([runs/release.rst](runs/release.rst)). Its layouts and all 24
+views are byte for byte those of the signed-off run at 168472e, so the figures below hold
+for the release. The release notes, [doc/release_notes.rst](doc/release_notes.rst), give
+what the hand-off holds, how to build it, the targets against the measured figures and
+what stays unchecked or estimated. The commits after 3eb5251 hold only the records of its
+release runs.
 
 ## Status
 
-**Signed off in both revisions at 168472e.** One `make signoff` gave SIGNOFF PASS for the
+**Signed off in both revisions at 168472e, and released as 1.0 at 3eb5251.** One `make signoff` at 168472e gave SIGNOFF PASS for the
 base and the final revision. The RTL is frozen at 344c8c4 with G = 1 and a die of
 146.016 x 182.520 um (26,650.8 um2). Every figure below comes from the one `make signoff` run at 168472e, in a
 clean clone with an empty `build/`: both layouts to GDS, the project's 32 checks (all
