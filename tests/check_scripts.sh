@@ -35,6 +35,14 @@ floorplan() {
   python3 "$scripts/check_floorplan.py" "$cases/$1" --rev "$2" --macros 14 --chains 2 --routed "${@:3}"
 }
 
+# Hold buffers of a routed layout, from generated DEFs
+python3 "$cases/many_hold_buffers.py" 3 "$logs/hold_buffers_few.def"
+python3 "$cases/many_hold_buffers.py" 5300 "$logs/hold_buffers_many.def"
+run_case hold_buffers_few 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_few.def" --rev base
+run_case hold_buffers_many 1 "hold-buffers" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev base
+run_case hold_buffers_many_final 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev final
+run_case hold_buffers_empty 2 "read" python3 "$scripts/check_hold_buffers.py" "$cases/missing.def" --rev base
+
 # Floorplan, placement and scan
 run_case floorplan_good 0 "" floorplan floorplan_good.def base
 run_case floorplan_good_as_final 1 "utilization" floorplan floorplan_good.def final

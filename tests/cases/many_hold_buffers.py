@@ -1,0 +1,23 @@
+#!/usr/bin/env python3
+# Routed DEF with a given count of hold buffers
+
+import sys
+
+# Write COUNT hold buffers in series ahead of one scan flop's SI pin
+count = int(sys.argv[1])
+out = sys.argv[2]
+with open(out, 'w') as handle:
+    handle.write('VERSION 5.8 ;\nDESIGN hold_case ;\nUNITS DISTANCE MICRONS 1000 ;\n')
+    handle.write(f'COMPONENTS {count + 2} ;\n')
+    handle.write('- source SDFHx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n')
+    handle.write('- sink SDFHx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n')
+    for index in range(count):
+        handle.write(f'- hold{index} BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;\n')
+    handle.write('END COMPONENTS\n')
+    handle.write(f'NETS {count + 1} ;\n')
+    previous = ('source', 'QN')
+    for index in range(count):
+        handle.write(f'- link{index} ( {previous[0]} {previous[1]} ) ( hold{index} A ) ;\n')
+        previous = (f'hold{index}', 'Y')
+    handle.write(f'- link{count} ( {previous[0]} {previous[1]} ) ( sink SI ) ;\n')
+    handle.write('END NETS\nEND DESIGN\n')

@@ -36,6 +36,16 @@ what the hand-off holds, how to build it, the targets against the measured figur
 what stays unchecked or estimated. The commits after 3eb5251 hold only the records of its
 release runs.
 
+## Release 1.1, open
+
+Release 1.1 is to halve the hold buffers of 1.0 and give back the area and power that hold
+repair and the clock tree spend, with no figure of 1.0 given away. It is not built yet, and no
+layout change has been made. `scripts/check_hold_buffers.py` counts the hold buffers of a routed
+DEF against the 1.1 bound of its revision (5,299 base, 6,283 final). On the 1.0 layouts,
+rebuilt from 3eb5251, it counts 10,598 and 12,566 and fails, which `signoff/pending` lists.
+The first path read from those layouts is in [runs/hold_buffers.rst](runs/hold_buffers.rst).
+The figures below are still those of release 1.0.
+
 ## Status
 
 **Signed off in both revisions at 168472e, and released as 1.0 at 3eb5251.** One `make signoff` at 168472e gave SIGNOFF PASS for the
