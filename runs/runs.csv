@@ -50,5 +50,5 @@ signoff,final,168472e,14.9,0.0,5.1,,0,14789.4,make signoff after the renewed rec
 signoff,base,168472e,23.5,0.0,5.9,,0,13639.9,make signoff: SIGNOFF PASS (29 passed); clock slew 36.0 ps
 signoff,final,3eb5251,14.9,0.0,5.1,,0,14789.4,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts and views identical to 168472e
 signoff,base,3eb5251,23.5,0.0,5.9,,0,13639.9,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts and views identical to 168472e
-finish,base,3eb5251,,,,0,0,,release 1.0 rebuilt; 10598 hold buffers counted by check_hold_buffers.py (bound 5299 fails)
-finish,final,3eb5251,,,,0,0,,release 1.0 rebuilt; 12566 hold buffers counted by check_hold_buffers.py (bound 6283 fails)
+finish,base,3eb5251,,,,,,,release 1.0 rebuilt; 10598 hold buffers counted by check_hold_buffers.py (bound 5299 fails)
+finish,final,3eb5251,,,,,,,release 1.0 rebuilt; 12566 hold buffers counted by check_hold_buffers.py (bound 6283 fails)
