@@ -11,8 +11,11 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 # synthesize REV: BUILD/REV/synth.v from the file list and the constraints
 synthesize = $(SYNTHESIZE) rev=$(1) files=$(call file_list,$(1)) sdc=$(SDC) out=$(BUILD)/$(1) threads=$(THREADS) $(if $(G),groups=$(G)) $(if $(LEAK_PRICE),leak_price=$(LEAK_PRICE))
 
+# Hooks that the stages source: laypnr's own hold repair
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # lay_out REV STAGE: one stage script of flow/ on BUILD/REV
-lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) $(LAYOUT) flow/$(2).tcl
+lay_out = REV=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC) OUTLINE=$(OUTLINE) FLOW_DIR=flow THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$(2).tcl
 
 # write_view REV KIND MODE CORNER: one hand-off view of the last stage, in a session of its own
 VIEW_THREADS ?= 2
