@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hold buffers of a routed layout
+# Hold buffers and clock tree buffers of a routed layout
 
 import argparse
 import re
@@ -13,6 +13,10 @@ import lefdef  # noqa: E402
 # Release 1.1 bounds: half of the hold buffers in the release 1.0 layouts
 # (10,598 base and 12,566 final), rounded down
 BOUNDS = {'base': 5299, 'final': 6283}
+
+# Release 1.1 bounds on the clock tree buffers (clkbuf*): no more than in release 1.0.
+# The 32 SRAM clock buffers are not counted, in either release.
+CLOCK_BOUNDS = {'base': 1425, 'final': 1181}
 
 PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 SCAN_FLOP = re.compile(r'^SDF')
@@ -113,7 +117,7 @@ def count(components, nets):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Hold buffers of a routed DEF against the bound of its revision')
+    parser = argparse.ArgumentParser(description='Hold and clock tree buffers of a routed DEF against the bounds of its revision')
     parser.add_argument('def_file')
     parser.add_argument('--rev', choices=sorted(BOUNDS), required=True)
     args = parser.parse_args()
@@ -133,12 +137,20 @@ def main():
         print(f'hold buffers: chains ending at a {end}: {number}')
     print(f'hold buffers: {figures["clock"]} clock tree buffers')
 
+    failed = 0
     bound = BOUNDS[args.rev]
     if figures['hold'] > bound:
         print(f'FAIL hold-buffers: {figures["hold"]} hold buffers, over the bound of {bound} for {args.rev}')
-        return 1
-    print(f'PASS hold-buffers: {figures["hold"]} hold buffers, within the bound of {bound} for {args.rev}')
-    return 0
+        failed += 1
+    else:
+        print(f'PASS hold-buffers: {figures["hold"]} hold buffers, within the bound of {bound} for {args.rev}')
+    bound = CLOCK_BOUNDS[args.rev]
+    if figures['clock'] > bound:
+        print(f'FAIL clock-buffers: {figures["clock"]} clock tree buffers, over the bound of {bound} for {args.rev}')
+        failed += 1
+    else:
+        print(f'PASS clock-buffers: {figures["clock"]} clock tree buffers, within the bound of {bound} for {args.rev}')
+    return 1 if failed else 0
 
 
 if __name__ == '__main__':

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Floorplan comparison of the base and final layouts
+# Floorplan comparison of two layouts: the base and final revisions, or two releases of one revision
 
 import argparse
 import os
@@ -38,16 +38,17 @@ def show(value, units):
     return str(value)
 
 
-def compare(label, base, final, units):
+def compare(label, base, final, units, names=('base', 'final')):
     """Compare two dicts of name -> value and print each difference."""
+    first, second = names
     differences = []
     for name in sorted(set(base) | set(final)):
         if name not in final:
-            differences.append(f'{lefdef.unescape(name)} only in base: {show(base[name], units)}')
+            differences.append(f'{lefdef.unescape(name)} only in {first}: {show(base[name], units)}')
         elif name not in base:
-            differences.append(f'{lefdef.unescape(name)} only in final: {show(final[name], units)}')
+            differences.append(f'{lefdef.unescape(name)} only in {second}: {show(final[name], units)}')
         elif base[name] != final[name]:
-            differences.append(f'{lefdef.unescape(name)}: base {show(base[name], units)}, final {show(final[name], units)}')
+            differences.append(f'{lefdef.unescape(name)}: {first} {show(base[name], units)}, {second} {show(final[name], units)}')
     for line in differences[:SHOWN]:
         print(f'  {label}: {line}')
     if len(differences) > SHOWN:
@@ -75,8 +76,10 @@ def macro_places(design, lef):
 
 def main():
     parser = argparse.ArgumentParser(description='Compare the die, pins, blockages and macros of two layouts.')
-    parser.add_argument('base', help='DEF of the base revision')
-    parser.add_argument('final', help='DEF of the final revision')
+    parser.add_argument('base', help='DEF of the base revision, or of the earlier release')
+    parser.add_argument('final', help='DEF of the final revision, or of the later release')
+    parser.add_argument('--names', nargs=2, default=('base', 'final'), metavar=('FIRST', 'SECOND'),
+                        help='names of the two layouts in the messages (default: base final)')
     parser.add_argument('--lef', action='append', help='LEF files (default: the ASAP7 files the flow reads)')
     args = parser.parse_args()
 
@@ -95,7 +98,7 @@ def main():
         print(f'FAIL read: {error}')
         return 2
     if base.units != final.units:
-        print(f'FAIL units: base {base.units}, final {final.units} per micron')
+        print(f'FAIL units: {args.names[0]} {base.units}, {args.names[1]} {final.units} per micron')
         return 1
     units = base.units
 
@@ -107,12 +110,13 @@ def main():
         ('macros', 'macros (name, master, status, location, orientation)', macro_places(base, lef), macro_places(final, lef)),
     )
     for name, what, in_base, in_final in checks:
-        differences = compare(name, in_base, in_final, units)
+        differences = compare(name, in_base, in_final, units, args.names)
         if not in_base and not in_final:
             print(f'FAIL {name}: neither layout has any')
             failed += 1
         elif differences and name == 'die-area':
             print(f'FAIL {name}: the die areas differ')
+            failed += 1
         elif differences:
             print(f'FAIL {name}: {len(differences)} of {len(set(in_base) | set(in_final))} {what} differ')
             failed += 1

@@ -41,6 +41,9 @@ python3 "$cases/many_hold_buffers.py" 5300 "$logs/hold_buffers_many.def"
 run_case hold_buffers_few 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_few.def" --rev base
 run_case hold_buffers_many 1 "hold-buffers" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev base
 run_case hold_buffers_many_final 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev final
+python3 "$cases/many_hold_buffers.py" 3 "$logs/clock_buffers_many.def" 1426
+run_case clock_buffers_many 1 "clock-buffers" python3 "$scripts/check_hold_buffers.py" "$logs/clock_buffers_many.def" --rev base
+run_case clock_buffers_many_final 1 "clock-buffers" python3 "$scripts/check_hold_buffers.py" "$logs/clock_buffers_many.def" --rev final
 run_case hold_buffers_empty 2 "read" python3 "$scripts/check_hold_buffers.py" "$cases/missing.def" --rev base
 
 # Floorplan, placement and scan
@@ -81,6 +84,9 @@ run_case vt_behavioural 2 "read" python3 "$scripts/check_vt_mix.py" "$cases/vt_b
 run_case compare_same 0 "" python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/compare_final_same.def"
 run_case compare_moved 1 "die-area pins blockages macros" \
   python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/compare_final_moved.def"
+sed 's/^DIEAREA ( 0 0 ) ( 48000 60000 ) ;$/DIEAREA ( 0 0 ) ( 48000 60270 ) ;/' "$cases/floorplan_good.def" > "$logs/compare_die_only.def"
+run_case compare_die_only 1 "die-area" \
+  python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$logs/compare_die_only.def" --names 1.0 1.1
 run_case compare_truncated 2 "read" \
   python3 "$scripts/compare_revisions.py" "$cases/floorplan_good.def" "$cases/floorplan_truncated.def"
 
