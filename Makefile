@@ -30,7 +30,7 @@ route: $(BUILD)/$(REV)/8_route.odb
 finish: $(BUILD)/$(REV)/final.gds
 
 file_list = $(or $(RTL_LIST),$(BUILD)/$(1)/files.f)
-LAYOUT_COMMON = flow/config.tcl $(SDC)
+LAYOUT_COMMON = flow/config.tcl $(SDC) $(LAYOUT_HOOKS)
 
 # Write a step's content sum, and touch it only when the sum changes.
 # A step then runs again when its inputs or settings change, not when they are merely newer.
@@ -101,16 +101,16 @@ $(BUILD)/%/reports/6_cts_clock_tree.txt: $(BUILD)/%/6_cts.odb scripts/check_cloc
 	$(call run_logged,$(call check_clock_tree,$*),$(BUILD)/$*/logs/6_cts_clock_tree.log)
 	@grep -E '^(PASS|FAIL)|^clock-tree: .*(registers|port|macro)' $(BUILD)/$*/logs/6_cts_clock_tree.log | tee $@
 
-# Timing repair on the routed layout, with sign-off's parasitics where ECO_SPEF_DIR holds them.
-# Used only when sign-off finds a violation: `make eco` gives the final views from it.
-ECO_SPEF_DIR ?= $(BUILD)/signoff/$(REV)-slack/parasitics
+# Timing repair on the routed layout, on its own extraction, or on sign-off's parasitics where
+# ECO_SPEF_DIR names the folder that holds them. It is the last stage of every layout.
+ECO_SPEF_DIR ?=
 export ECO_SPEF_DIR
-$(eval $(call stage_rules,10_eco,$(BUILD)/%/9_finish.odb flow/report.tcl $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+$(eval $(call stage_rules,10_eco,$(BUILD)/%/9_finish.odb flow/report.tcl $(if $(ECO_SPEF_DIR),$(wildcard $(ECO_SPEF_DIR)/*.spef))))
 eco:
 	@$(MAKE) --no-print-directory finish FINAL=10_eco
 
 # Final views and GDS, from the last stage
-FINAL ?= 9_finish
+FINAL ?= 10_eco
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -166,7 +166,9 @@ $(BUILD)/%/views/jiaxing_sch.gds: $(BUILD)/%/final.gds
 # Simulation checks: scan shift on the stitched netlist, unknown outputs after reset on the RTL
 .PHONY: scan-shift scan-shift-broken reset-x reset-x-broken
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/$(REV)/final.v) $(BUILD)/scan/$(REV)/5_place.v)
-SCAN_RECORD = $(BUILD)/$(REV)/reports/scan_chains.txt
+# Placement stitches the chains (scan_chains.txt), and the clock tree stage orders them again
+# along the tree (scan_chains_cts.txt), the order that the routed netlist keeps.
+SCAN_RECORD ?= $(if $(findstring /scan/,$(SCAN_NETLIST)),$(BUILD)/$(REV)/reports/scan_chains.txt,$(BUILD)/$(REV)/reports/scan_chains_cts.txt)
 
 scan-shift: $(SCAN_NETLIST)
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_RECORD),$(BUILD)/scan/$(REV))
@@ -258,6 +260,21 @@ equiv: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
 equiv-broken: $(EQUIV_NETLIST) $(call equiv_stages,$(REV))
 	python3 tests/cases/swap_gate_inputs.py $(EQUIV_NETLIST) $(BUILD)/eq/$(REV)/broken.v
 	$(call expect_failure,$(call equivalence,$(REV),$(BUILD)/eq/$(REV)/broken.v,broken),$(BUILD)/eq/$(REV)/broken.log,equiv: FAIL: not equivalent (exit 1))
+
+# Release 1.0's layout of a revision, rebuilt from its commit in a folder of its own, against
+# this one: the same die, pins, blockages (the keep-out and its access patch) and SRAM places
+.PHONY: compare-1.0
+RELEASE_1_0 = 3eb5251
+RELEASE_1_0_DIR = $(BUILD)/release-1.0
+$(RELEASE_1_0_DIR)/src/Makefile:
+	@mkdir -p $(@D)
+	git archive $(RELEASE_1_0) | tar -x -C $(@D)
+
+$(RELEASE_1_0_DIR)/build/%/final.def: $(RELEASE_1_0_DIR)/src/Makefile
+	$(call run_logged,$(MAKE) -C $(RELEASE_1_0_DIR)/src finish REV=$* BUILD=$(abspath $(RELEASE_1_0_DIR))/build THREADS=$(THREADS),$(RELEASE_1_0_DIR)/logs/$*.log)
+
+compare-1.0: $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.gds
+	python3 scripts/compare_revisions.py --names 1.0 1.1 $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.def
 
 # Continuous integration
 .PHONY: ci

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set spef_names {slow {SS WC} fast {FF BC}}
 set spef_files {}
 foreach corner $corners {
+  if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} break
   foreach name [dict get $spef_names $corner] {
     set path [file join $::env(ECO_SPEF_DIR) $name.spef]
     if {[file readable $path]} {
@@ -20,7 +21,7 @@ foreach corner $corners {
   }
 }
 if {[dict size $spef_files] != [llength $corners]} {
-  puts "flow: no sign-off parasitics in $::env(ECO_SPEF_DIR), extracting here"
+  puts "flow: no sign-off parasitics given, extracting here"
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/10_eco_before.spef
   foreach corner $corners {
@@ -48,15 +49,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair setup, then hold, on the extracted wires.
-# Each repair runs only where its slack misses, since hold repair pads ends that meet it too.
+# Repair setup, then hold, on the extracted wires, each only where it misses its margin.
+# Setup is repaired to 25 ps, past the +23.5 ps of release 1.0's base revision, whose worst
+# routed end, 20 gates behind a clock gate, came to +21.3 ps before this repair.
+# Hold is repaired to 7 ps, 2 ps past its 5 ps margin, since routing the new buffers took up
+# to 2 ps from their ends.
+# Hold at the port registers moves once the wires are extracted, since the port budgets count
+# from the register nearest the mean clock arrival, and that register changes with the wires.
 remove_fillers
 global_route -start_incremental
-if {[sta::worst_slack -max] < 5} {
-  repair_timing -setup -setup_margin 5
+if {[sta::worst_slack -max] < 25} {
+  repair_timing -setup -setup_margin 25
 }
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0
+if {[sta::worst_slack -min] < 5} {
+  repair_hold 7
 }
 
 # Legalize the new and resized cells alone.

@@ -27,11 +27,11 @@ report_tns -max
 
 # Repair what the routes cost, and route the changes again.
 # Setup is repaired 15 ps past zero, since detailed routing moved single port paths by up to 10 ps
-# either way.
+# either way. A margin of 25 here cost the final revision 11 ps at its port paths once routed.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement
 global_connect

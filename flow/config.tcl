@@ -37,6 +37,15 @@ foreach corner $corners {
   read_liberty {*}$scene $platform/lib/NLDM/fakeregfile_32x46.lib
 }
 
+# Repair hold to a margin, in ps. A make include may name a file of hooks in LAYOUT_HOOKS,
+# which can give the router's own hold repair in place of this one.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Load the previous stage
 proc load_stage {name} {
   global build_dir

@@ -71,6 +71,7 @@ layout_lane() {
   run "finish-$revision" make finish REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
   run "routed-$revision" python3 scripts/check_routed.py "$build/$revision" --rev "$revision"
   run "floorplan-routed-$revision" python3 scripts/check_floorplan.py "$build/$revision/final.def" --rev "$revision" --skip utilization --routed
+  run "hold-buffers-$revision" python3 scripts/check_hold_buffers.py "$build/$revision/final.def" --rev "$revision"
   run "equiv-$revision" make equiv REV="$revision" BUILD="$build"
   run "scan-shift-routed-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
 }
