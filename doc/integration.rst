@@ -12,8 +12,8 @@ Hand-off views
 --------------
 
 ``make views REV=base`` and ``make views REV=final`` build every view of a revision in
-``build/REV/views/`` from its last layout stage (``9_finish``, or ``10_eco`` after a
-repair with ``make eco``). The cell is ``jiaxing_sch`` in both revisions.
+``build/REV/views/`` from its last layout stage, ``10_eco``, the repair of the routed
+layout on its own extraction. The cell is ``jiaxing_sch`` in both revisions.
 
 ===============================  ===========================================================
 View                             File
@@ -225,8 +225,18 @@ final     16      1,007            10.07 us
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the two pins stand side by side on
 the north edge. Every flop inverts the data as it passes, because ASAP7 scan flops have only
-a QN output, and the chain order and lengths are listed in
-``build/REV/reports/scan_chains.txt``. Shift at 100 MHz (10 ns) with ``scan_en`` high, and
+a QN output, and the chain order and lengths of the routed block are listed in
+``build/REV/reports/scan_chains_cts.txt``.
+
+The order changed in release 1.1, and a pattern set of release 1.0 does not fit it. The
+chains are still 16, of 919 flops each in the base revision and 1,007 in the final
+revision, in the same strips from west to east (chain 0 westmost). Within its strip a chain
+now passes through the flops of one clock net (one leaf of the clock tree, or one branch
+behind a clock gate) before it moves on to the next, the nets taken south through the
+west half of the strip and back north through the east half, by their centres. The two
+stages of the reset synchronizer stay next to each other in one chain, first stage first.
+The record lists every chain from its ``scan_in`` end; ``make scan-shift`` shifts every
+chain of the routed netlist against it. Shift at 100 MHz (10 ns) with ``scan_en`` high, and
 hold ``scan_en`` at 0 in functional operation, where capture runs at 851 ps.
 
 In shift, ``scan_en`` opens every clock gate through its test enable and selects the scan

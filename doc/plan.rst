@@ -158,10 +158,14 @@ Registers                               14,704       16,112
 ======================================  ===========  ===========
 
 The limit rule adds 6,331 cells, 7.8% of the base revision, which matches the 8% of the
-requirements. The routed layouts hold 98,564 and 105,735 cells, since the clock tree, the
-port buffers and about 9,000 hold buffers come on top. SLVT cells are 4.6% and 4.4% of the
+requirements. In release 1.1 the routed layouts hold 93,637 and 100,244 cells and SRAMs
+(without fill, taps and end caps), since the clock tree (1,425 and 1,181 buffers), the port
+buffers and 2,502 and 3,110 hold buffers come on top; release 1.0 held 10,598 and 12,566
+hold buffers ("Hold buffers: analysis and recovery for release 1.1"; layouts of ed6820b,
+counted by ``scripts/check_hold_buffers.py``). SLVT cells are 4.6% and 4.4% of the
 synthesized cells, rise to 13.4% and 13.9% in placement, where timing-driven placement
-takes them freely, and fall to 8.0% and 7.7% after routing. The specification's ceiling is
+takes them freely, and fall to 8.7% and 8.2% after routing (``scripts/check_vt_mix.py`` on
+the same layouts). The specification's ceiling is
 32%, and synthesis and every stage from the clock tree on stop when a netlist passes it.
 
 Timing budget
@@ -377,10 +381,14 @@ clock-tree stage puts a buffer on every data port and takes the SRAMs' ``rclk`` 
 ``wclk`` off the clock net, since the tree builder would give the macros a tree of their
 own, clocked well before the flops. Once the tree stands, the stage traces the
 free-running tree from the port through buffers alone, so that no leaf sits behind a clock
-gate. Each SRAM then gets a BUFx12f at its clock pins, fed by the net that feeds the
-nearest leaf buffer, so that it is clocked with the flops around it. Each net that takes
-SRAM clock buffers gets a BUFx16f driver, since the tree sized it without their 2.4 fF
-each.
+gate. Each SRAM then gets a BUFx12f at its clock pins, fed from two levels above the
+nearest leaf buffer (the net that feeds the driver of that leaf's own net), so that it is
+clocked with the flops that write it or a little before them: its inputs ask 50 ps of hold
+and had over 100 ps of setup to spare. Fed beside the leaf buffer, as in release 1.0, the
+SRAM was clocked 15 to 35 ps after those flops, and its inputs took 2,013 hold buffers in
+the final revision ("Clock tree for release 1.1: the SRAM feeds, and the slew aim"). Each
+net that takes SRAM clock buffers gets a BUFx16f driver, since the tree sized it without
+their 2.4 fF each.
 
 Port registers are those that take an input port's data or drive an output port. Their
 clock arrival must stay within the larger of 5% of the period and 30 ps of the registers'
@@ -410,6 +418,17 @@ through the west half of its strip and back north through the east half, so that
 ends lie near its pins on the north edge. The two stages of the reset synchronizer stay next
 to each other in one chain, first stage first.
 
+Once the clock tree stands, the clock-tree stage orders the chains again along the tree,
+since a link between flops on different clock nets carries the skew and derates of the
+branches that the two flops don't share and needs hold buffers, and a link on one net
+needs none. The flops are grouped by the clock net at their clock pins (978 nets in the
+final revision, under the free-running leaves and behind the clock gates), and whole nets
+fill the 16 strips from west to east in order of their centres, a net being split only
+where a strip is full. In each strip the chain runs south through the nets whose centres
+lie in the west half and back north through the others, taking the flops of one net one
+after the other. The reset synchronizer pair stays together, and the chain lengths are
+those of the placement stitch. In the final revision 977 of 16,112 links change clock net.
+
 ========  ===============  ==================  ==================
 Revision  Chains           Flops per chain     Shift of one load
 ========  ===============  ==================  ==================
@@ -417,13 +436,17 @@ base      16               919                 9.19 us
 final     16               1,007               10.07 us
 ========  ===============  ==================  ==================
 
-The lengths are those of ``build/REV/reports/scan_chains.txt``. ASAP7 scan flops have only
+The order and lengths of the routed layout are those of
+``build/REV/reports/scan_chains_cts.txt``, written by the clock-tree stage;
+``build/REV/reports/scan_chains.txt`` holds the placement stitch. ASAP7 scan flops have only
 a QN output, so each link runs from QN to the next SI and the data is inverted at every
 flop. A test pattern generator must follow that polarity. The last flop of chain k drives
 ``scan_out[k]`` through a buffer. The SRAMs are not in scan. In ``shift`` the clock is
 10 ns (100 MHz), ``scan_en`` is left free so that the clock gates pass the clock, and every
 port has 40% of the period. Hold between flops behind different clock gates is timed and
-repaired there, and the scan links take most of the hold buffers.
+repaired there. In release 1.0 the scan links took 3,452 of the final revision's 12,566
+hold buffers; in release 1.1, 199 chains of hold buffers end at an SI pin (layouts of
+ed6820b).
 
 RTL freeze
 ----------

@@ -1,6 +1,63 @@
 Jiaxing-SCH release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 hands over the same two revisions with the same RTL, testbench, die, pins,
+monitor keep-out, access patch and SRAM places as release 1.0, and new layouts: a quarter
+of 1.0's hold buffers, more setup margin, and less power. Release 1.1 is the commit that
+adds this section; its release run, one ``make signoff RELEASE=1`` in a clean clone of it,
+is recorded in ``runs/release.rst``, and the README names the commit and the verdicts.
+
+What changed
+~~~~~~~~~~~~
+
+Only the layout flow from the clock tree stage on ("Hold buffers: analysis and recovery
+for release 1.1", "Clock tree for release 1.1: the SRAM feeds, and the slew aim"):
+
+- The scan chains are stitched again behind the clock tree, so that each passes through the
+  flops of one clock net before it moves on. The chain count (16), lengths (919 and 1,007)
+  and ports are those of 1.0, but the order of the flops in each chain is new: a test
+  pattern set of 1.0 does not fit 1.1. The order is in
+  ``build/REV/reports/scan_chains_cts.txt`` ("Jiaxing-SCH integration notes", Scan).
+- Each SRAM's clock buffer is fed from two levels above its nearest leaf buffer, so that the
+  SRAM is clocked with the flops that write it or a little before them.
+- Hold is repaired only where an end misses its margin.
+- ``10_eco`` is the last stage of every layout, and the views are written from it: on the
+  routed layout's own extraction it repairs setup to 25 ps and hold to 7 ps where they miss.
+
+1.0 against 1.1
+~~~~~~~~~~~~~~~
+
+1.0 figures are from its release run at 3eb5251 (``runs/release.rst``), except the power
+split and the insertion delay. 1.1
+figures are from the layouts of ed6820b (the flow of release 1.1; a clean ``make finish``
+of both revisions at 7 threads): counts by ``scripts/check_hold_buffers.py``, setup and
+hold, clock slew and insertion by ``signoff run --only slack,electrical,clocks``, power by
+``signoff run --only power``; the same checks read the 1.0 layouts rebuilt from 3eb5251 for
+the insertion delay and the power split.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              1.0 base         1.1 base         1.0 final        1.1 final
+==================================  ===============  ===============  ===============  ===============
+Hold buffers                        10,598           2,502            12,566           3,110
+Clock tree buffers (``clkbuf*``)    1,425            1,425            1,181            1,181
+Cells and SRAMs, without fill       101,524          93,637           109,596          100,244
+Cell area, flow                     13,639.9 um2     12,975.5 um2     14,789.4 um2     14,033.1 um2
+Power on the workload at TT         286.34 mW        285.41 mW        288.21 mW        287.24 mW
+Of it outside the SRAM model        31.41 mW         30.48 mW         33.29 mW         32.33 mW
+Setup at SS                         +23.5 ps         +40.6 ps         +14.9 ps         +32.5 ps
+Hold at FF                          +5.9 ps          +5.6 ps          +5.1 ps          +5.8 ps
+Clock slew at TT                    36.0 ps          24.5 ps          27.1 ps          27.9 ps
+Mean insertion at SS                not read         280.2 ps         290.0 ps         293.6 ps
+==================================  ===============  ===============  ===============  ===============
+
+The SRAM model is the memory's typical Liberty, 206.9 mW on the workload in each revision
+and release, and 1.5 mW a macro from the sign-off configuration, 48 mW. Outside it, the hold
+buffers fell from 1.50 to 0.49 mW in the final revision, and the rest of the logic stayed
+within 0.05 mW.
+
 Release 1.0
 -----------
 

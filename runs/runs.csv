@@ -52,3 +52,18 @@ signoff,final,3eb5251,14.9,0.0,5.1,,0,14789.4,release run (make signoff RELEASE=
 signoff,base,3eb5251,23.5,0.0,5.9,,0,13639.9,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts and views identical to 168472e
 finish,base,3eb5251,,,,,,,release 1.0 rebuilt; 10598 hold buffers counted by check_hold_buffers.py (bound 5299 fails)
 finish,final,3eb5251,,,,,,,release 1.0 rebuilt; 12566 hold buffers counted by check_hold_buffers.py (bound 6283 fails)
+finish,final,53dd022+,21.4,0.0,9.2,,,14586.2,attempt A: scan chains ordered along the tree after CTS (working tree); 9716 hold buffers; flow slack at 9_finish
+finish,final,53dd022+,7.3,0.0,6.9,,,14399.5,attempt B: A and SRAM clock buffer one level above its leaf; 7506 hold buffers
+finish,base,53dd022+,23.8,0.0,6.8,,,13195.3,attempt B: A and SRAM clock buffer one level above its leaf; 5660 hold buffers
+finish,final,53dd022+,6.7,0.0,5.1,,,14326.1,attempt C: B and hold repaired only where an end misses the margin; 6002 hold buffers; setup fell at in_valid[28] to pin_notice[0]
+finish,base,53dd022+,26.5,0.0,3.5,,,13110.0,attempt C: B and hold repaired only where an end misses the margin; 4498 hold buffers
+finish,final,53dd022+,23.8,0.0,-2.2,,,14026.2,attempt D: C with the SRAM clock buffer two levels above its leaf; 3021 hold buffers; hold missed at port registers once routed
+finish,base,53dd022+,21.3,0.0,1.3,,,12971.4,attempt D: C with the SRAM clock buffer two levels above its leaf; 2447 hold buffers
+eco,final,53dd022+,23.8,0.0,4.9,,0,14029.9,attempt E: D and 10_eco repairing hold to 5 ps on its own extraction; 3070 hold buffers
+eco,base,53dd022+,21.3,0.0,5.2,,0,12972.5,attempt E: D and 10_eco repairing hold to 5 ps on its own extraction; 2463 hold buffers; setup under 1.0's +23.5
+eco,final,53dd022+,13.0,0.0,7.1,,0,14048.1,attempt F: E with setup repaired to 25 ps at global route and hold to 7 ps in 10_eco; final lost 11 ps at its port paths; rejected
+eco,base,53dd022+,26.0,0.0,7.1,,0,12996.0,attempt F: E with setup repaired to 25 ps at global route and hold to 7 ps in 10_eco; rejected with the final revision
+eco,final,ed6820b,25.2,0.0,7.0,,0,14033.1,attempt G: E with 10_eco repairing setup to 25 ps and hold to 7 ps; 3110 hold buffers and 1181 clock buffers
+eco,base,ed6820b,25.2,0.0,7.0,,0,12975.5,attempt G: E with 10_eco repairing setup to 25 ps and hold to 7 ps; 2502 hold buffers and 1425 clock buffers
+eco,final,ed6820b+,25.1,0.0,7.2,,0,14028.9,attempt H: slew aim 50 ps and BUFx16f at leaves over 45 ps estimated at SS (4 threads); 1051 clock buffers and 4183 hold buffers; setup +14.4 before 10_eco; not made
+eco,base,ed6820b+,25.3,0.0,7.5,,0,12928.9,attempt H: slew aim 50 ps and BUFx16f at leaves over 45 ps estimated at SS (4 threads); 716 clock buffers and 3615 hold buffers; setup +14.1 before 10_eco; not made

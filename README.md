@@ -13,7 +13,7 @@ The picture is the final revision's floorplan (146.016 x 182.520 um), drawn from
 DEF by `make floorplan-picture`: the 32 SRAMs in four columns (blue), the monitor keep-out
 (red) with the chip's access patch at its east edge (orange), the signal pins on the four
 edges (purple) and the cell density (grey). The routed layouts are in
-[doc/images/](doc/images/) (`make picture PICTURE_STAGE=9_finish`).
+[doc/images/](doc/images/) (`make picture PICTURE_STAGE=10_eco`, release 1.1 at ed6820b).
 
 - Specification of ports and registers: [doc/interface.rst](doc/interface.rst)
 - Plan, floorplan, clocking and the RTL freeze: [doc/plan.rst](doc/plan.rst)
@@ -33,22 +33,71 @@ passed), 9,043 s in all ([runs/release.rst](runs/release.rst)). Its layouts and 
 views are byte for byte those of the signed-off run at 168472e, so the figures below hold
 for the release. The release notes, [doc/release_notes.rst](doc/release_notes.rst), give
 what the hand-off holds, how to build it, the targets against the measured figures and
-what stays unchecked or estimated. The commits after 3eb5251 hold only the records of its
-release runs.
+what stays unchecked or estimated. The commits after 3eb5251 up to 53dd022 hold only the
+records of its release runs and the hold-buffer count.
 
-## Release 1.1, open
+Release 1.0 stays buildable from its commit: `git worktree add ../jiaxing-1.0 3eb5251`, then
+`make signoff RELEASE=1` there, with its own `build/`. `make compare-1.0 REV=base` (or
+`final`) rebuilds release 1.0's layout of a revision from `git archive 3eb5251` into
+`build/release-1.0/` and compares it with the current one.
 
-Release 1.1 is to halve the hold buffers of 1.0 and give back the area and power that hold
-repair and the clock tree spend, with no figure of 1.0 given away. It is not built yet, and no
-layout change has been made. `scripts/check_hold_buffers.py` counts the hold buffers of a routed
-DEF against the 1.1 bound of its revision (5,299 base, 6,283 final). On the 1.0 layouts,
-rebuilt from 3eb5251, it counts 10,598 and 12,566 and fails, which `signoff/pending` lists.
-The first path read from those layouts is in [runs/hold_buffers.rst](runs/hold_buffers.rst).
-The figures below are still those of release 1.0.
+## Release 1.1
 
-## Status
+Release 1.1 halves the hold buffers of release 1.0 and gives back area and power, with the
+same RTL, testbench, die, pins, keep-out, access patch and SRAM places. It is a layout
+change in the clock tree stage and after it ([runs/hold_buffers.rst](runs/hold_buffers.rst),
+[runs/clock_tree_sram_feed.rst](runs/clock_tree_sram_feed.rst)):
 
-**Signed off in both revisions at 168472e, and released as 1.0 at 3eb5251.** One `make signoff` at 168472e gave SIGNOFF PASS for the
+- behind the tree, the 16 scan chains are stitched again along it, so that each passes
+  through the flops of one clock net before the next (same count, lengths and ports);
+- each SRAM's clock buffer hangs two levels above its nearest leaf, so that the SRAM is no
+  longer clocked after the flops that write it;
+- hold is repaired only where an end misses the margin (a hook in `tools/`);
+- `10_eco` ends every layout: on its own extraction it repairs setup to 25 ps and hold to
+  7 ps where they miss.
+
+**Release 1.1 is the commit that adds this section**, and its release run is one
+`make signoff RELEASE=1` in a clean clone of it. Until that run is recorded, the figures
+below come from the layouts of ed6820b (the same flow; a clean `make finish` of both
+revisions at 7 threads), read by the project's scripts and by `signoff run --only
+slack,electrical` and `--only power`; the 1.0 figures come from its release run at 3eb5251
+and, for the power split, from `signoff run --only power` on its layouts rebuilt from
+3eb5251.
+
+| Figure | Target | 1.0 base | 1.1 base | 1.0 final | 1.1 final | Source |
+|---|---|---|---|---|---|---|
+| Hold buffers | at most half of 1.0 | 10,598 | 2,502 | 12,566 | 3,110 | `check_hold_buffers.py` |
+| Clock tree buffers | at most 1.0 | 1,425 | 1,425 | 1,181 | 1,181 | `check_hold_buffers.py` |
+| Cells and SRAMs, no fill | | 101,524 | 93,637 | 109,596 | 100,244 | `check_hold_buffers.py` |
+| Setup at SS | at least 1.0 | +23.5 ps | +40.6 ps | +14.9 ps | +32.5 ps | sign-off slack |
+| Hold at FF | at least +5 ps | +5.9 ps | +5.6 ps | +5.1 ps | +5.8 ps | sign-off slack |
+| Power on the workload, TT | below 1.0 | 286.34 mW | 285.41 mW | 288.21 mW | 287.24 mW | sign-off power |
+| Of it outside the SRAM model | | 31.41 mW | 30.48 mW | 33.29 mW | 32.33 mW | sign-off power, per instance |
+| Clock slew at TT | at most 45 ps | 36.0 ps | 24.5 ps | 27.1 ps | 27.9 ps | sign-off clocks |
+| Mean clock arrival at SS | at most 1.0 | not read | 280.2 ps | 290.0 ps | 293.6 ps | sign-off clocks |
+| Port registers from the mean | at most 42.6 ps | 18.8 ps | 16.4 ps | 19.4 ps | 18.3 ps | sign-off clocks |
+| SLVT share | at most 32% | 9.2% | 8.7% | 8.6% | 8.2% | `check_vt_mix.py` |
+| Die, pins, blockages, SRAM places | as 1.0 | | same | | same | `make compare-1.0` |
+| Scan chains | 16, balanced | 16 x 919 | 16 x 919 | 16 x 1,007 | 16 x 1,007 | floorplan check, `make scan-shift` |
+
+The SRAM model is the memory's typical Liberty (206.9 mW in each revision on the workload)
+and 1.5 mW a macro from the sign-off configuration. The 1.1 figures of setup, hold and the
+clocks are from `signoff run --only slack,electrical,clocks` on the layouts of ed6820b, and
+the 1.0 mean arrival and power split from the same checks on 1.0's layouts rebuilt from
+3eb5251. Cell area, IR drop, DRC, LVS, equivalence, the views and the monitor access of 1.1
+are read in its release run.
+
+Open: the mean clock arrival at SS of the final revision is 3.6 ps above 1.0's, since the
+SRAM clock buffers, hung higher in the tree, load nets that feed more registers; two
+further attempts did not bring it back ([runs/clock_tree_sram_feed.rst](runs/clock_tree_sram_feed.rst)).
+`signoff/pending` lists it. The base revision's 1.0 figure had not been read when this
+commit was made; the flow's clock tree check reads it 2.2 ps higher in 1.1, so it is listed
+too.
+
+## Status of release 1.0
+
+**Signed off in both revisions at 168472e, and released as 1.0 at 3eb5251.** The figures
+of this section are those of release 1.0; release 1.1 changes the layouts (above). One `make signoff` at 168472e gave SIGNOFF PASS for the
 base and the final revision. The RTL is frozen at 344c8c4 with G = 1 and a die of
 146.016 x 182.520 um (26,650.8 um2). Every figure below comes from the one `make signoff` run at 168472e, in a
 clean clone with an empty `build/`: both layouts to GDS, the project's 32 checks (all
@@ -115,6 +164,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make synth REV=base` | synthesized netlist in `build/base/` |
 | `make place REV=final` | placed database and DEF |
 | `make finish REV=final` | routed database, final DEF, netlist and GDS |
+| `make compare-1.0 REV=final` | release 1.0's layout rebuilt from 3eb5251, and the die, pins, blockages and SRAM places compared with this one |
 | `make views REV=final` | hand-off views in `build/final/views/` |
 | `make views-check REV=final` | abstract pins and each corner's model against the routed block |
 | `make monitor-access REV=final` | the chip's route to the monitor through the abstract |
