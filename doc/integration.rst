@@ -118,20 +118,24 @@ shift      10 ns     25 ps               8 ps
 =========  ========  ==================  ================
 
 Every port budget counts from the mean clock arrival at the registers, not from the pin.
-You must therefore balance the block's insertion delay against the logic it talks to. The
-clock tree check measures the mean arrival at the registers after the clock-tree stage.
-The timing models carry the routed values in their arcs.
+You must therefore balance the block's insertion delay against the logic it talks to.
+Sign-off's clocks check measures the mean arrival at the registers on the routed block,
+midway between early and late, and the timing models carry the routed values in their
+arcs. Figures of release 1.1, from ``signoff run --only slack,electrical,clocks`` on the
+layouts of ed6820b (the same as those of the 1.1 release run at 643b335):
 
 ========  ===============  ===============  ===============
 Revision  SS mean          TT mean          FF mean
 ========  ===============  ===============  ===============
-base      291.4 ps         218.1 ps         176.6 ps
-final     302.3 ps         226.4 ps         183.8 ps
+base      280.2 ps         209.4 ps         169.8 ps
+final     293.6 ps         220.1 ps         179.2 ps
 ========  ===============  ===============  ===============
 
-The registers spread by at most 22.1 ps at SS, and the port registers lie at most 11.3 ps
-from the mean. Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded
-with 4 fF.
+In release 1.0 the final revision's means were 290.0, 217.0 and 176.3 ps. The registers
+spread by at most 33.2 ps, and the port registers lie at most 18.3 ps (final) and 16.4 ps
+(base) from the mean. The clock tree check of the flow reads the clock tree stage's
+estimated wires, 10 to 13 ps above these at SS. Inputs are timed as driven by
+``BUFx2_ASAP7_75t_L`` and outputs as loaded with 4 fF.
 
 Reset
 -----
@@ -290,22 +294,29 @@ SRAM margin
 The SRAM (``fakeregfile_32x46``) has a typical view only, so every corner times it with the
 typical tables, derated by 10% late and 10% early on its delays. ``make sram-margin`` reports
 the worst slack of the paths that the 32 SRAMs launch and capture, and the SRAM value at
-which each would reach zero. The table gives the figures at SS from ``make signoff`` at
-168472e (the same as at d4203c8), as Liberty values (before the derate). The checks carry no derate.
+which each would reach zero. The table gives the figures at SS from the release run of
+release 1.1 at 643b335 (layouts the same as at ed6820b), as Liberty values (before the
+derate). The checks carry no derate.
 
-========  ===========================  =========  =============  ===============
-Revision  Path and SRAM value          Slack      Value now      Value at zero
-========  ===========================  =========  =============  ===============
-base      read data, clock-to-output   46.8 ps    218.0 ps       at most 260.6 ps
-base      write and address, setup     111.9 ps   50.0 ps        at most 161.9 ps
-base      address, hold                65.1 ps    50.0 ps        at most 115.1 ps
-final     read data, clock-to-output   45.8 ps    218.0 ps       at most 259.6 ps
-final     write and address, setup     115.1 ps   50.0 ps        at most 165.1 ps
-final     address, hold                73.7 ps    50.0 ps        at most 123.7 ps
-========  ===========================  =========  =============  ===============
+========  ============================  =========  =============  ===============
+Revision  Path and SRAM value           Slack      Value now      Value at zero
+========  ============================  =========  =============  ===============
+base      read data, clock-to-output    77.9 ps    218.0 ps       at most 288.9 ps
+base      read data, clock-to-output    159.1 ps   218.0 ps       at least 41.2 ps
+          for hold
+base      write and address, setup      160.4 ps   50.0 ps        at most 210.4 ps
+base      write and address, hold       63.9 ps    50.0 ps        at most 113.9 ps
+final     read data, clock-to-output    60.5 ps    218.0 ps       at most 273.0 ps
+final     read data, clock-to-output    144.0 ps   218.0 ps       at least 58.0 ps
+          for hold
+final     write and address, setup      188.8 ps   50.0 ps        at most 238.8 ps
+final     write and address, hold       65.4 ps    50.0 ps        at most 115.4 ps
+========  ============================  =========  =============  ===============
 
-The read paths bind: a real memory whose clock-to-output at SS exceeds 260 ps (19% above
-the typical view) breaks setup on the path from the read data into ``update_entry`` of the
-queue state, at ``g_in[22]`` in both revisions. The hold of the read data is not at risk,
-since it holds with any clock-to-output above 1.4 ps. At TT the read path has 197.8 ps
-(base) and 201.1 ps (final) of slack, and the address hold 29.5 ps and 37.8 ps.
+The read paths bind: a real memory whose clock-to-output at SS exceeds 273 ps in the final
+revision (25% above the typical view) or 289 ps in the base revision breaks setup on the
+path from the read data into ``update_entry`` of the queue state, at ``g_in[23]`` (final)
+and ``g_in[8]`` (base). Since release 1.1 clocks the SRAMs earlier than 1.0 did, the read
+data also needs a clock-to-output of at least 58 ps (final) and 41 ps (base) for hold, where
+1.0 asked 1.4 ps. At TT the read path has 218.4 ps (base) and 207.2 ps (final) of slack,
+and the hold at the SRAM inputs 28.9 ps and 29.4 ps.

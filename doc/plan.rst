@@ -392,18 +392,25 @@ their 2.4 fF each.
 
 Port registers are those that take an input port's data or drive an output port. Their
 clock arrival must stay within the larger of 5% of the period and 30 ps of the registers'
-mean, which is 42.6 ps. The clock tree check measures it after the tree, midway between
-early and late ("Closure at one commit", layouts of d4203c8):
+mean, which is 42.6 ps. The clock tree check measures it after the tree on estimated
+wires, midway between early and late (``build/REV/reports/6_cts_clock_tree.txt`` of the
+release run of release 1.1 at 643b335):
 
 ========  ======  ==============  =========  ===================  ===================
 Revision  Corner  Mean insertion  Skew, all  Furthest port        Furthest SRAM
                                   registers  register from mean   clock pin from mean
 ========  ======  ==============  =========  ===================  ===================
-base      SS      291.4 ps        20.1 ps    11.3 ps              16.5 ps
-base      FF      176.6 ps        13.6 ps    7.2 ps               13.0 ps
-final     SS      302.3 ps        22.1 ps    9.2 ps               21.0 ps
-final     FF      183.8 ps        19.3 ps    9.6 ps               14.1 ps
+base      SS      293.6 ps        21.5 ps    11.9 ps              66.5 ps (before)
+base      FF      178.1 ps        17.7 ps    9.0 ps               39.7 ps (before)
+final     SS      305.1 ps        28.1 ps    14.1 ps              43.3 ps (before)
+final     FF      185.6 ps        19.8 ps    10.2 ps              27.2 ps (before)
 ========  ======  ==============  =========  ===================  ===================
+
+The SRAM clock pins lie before the registers' mean since release 1.1 feeds their buffers
+from two levels above the leaves. In release 1.0 the same check read a mean of 291.4 ps
+(base) and 302.3 ps (final) at SS, with the SRAM clock pins within 21 ps of it. Sign-off
+reads the routed means lower: 280.2 ps and 293.6 ps at SS ("Jiaxing-SCH integration
+notes", Clock).
 
 The SRAM clock pins are timed with the macro's typical load, so their figures are
 estimates.

@@ -7,8 +7,9 @@ Release 1.1
 Release 1.1 hands over the same two revisions with the same RTL, testbench, die, pins,
 monitor keep-out, access patch and SRAM places as release 1.0, and new layouts: a quarter
 of 1.0's hold buffers, more setup margin, and less power. Release 1.1 is the commit that
-adds this section; its release run, one ``make signoff RELEASE=1`` in a clean clone of it,
-is recorded in ``runs/release.rst``, and the README names the commit and the verdicts.
+renews ``runs/signoff.csv`` with its figures; its release run, one ``make signoff
+RELEASE=1`` in a clean clone of it, is recorded in ``runs/release.rst``, and the README
+names the commit and the verdicts.
 
 What changed
 ~~~~~~~~~~~~
@@ -44,19 +45,23 @@ Figure                              1.0 base         1.1 base         1.0 final 
 Hold buffers                        10,598           2,502            12,566           3,110
 Clock tree buffers (``clkbuf*``)    1,425            1,425            1,181            1,181
 Cells and SRAMs, without fill       101,524          93,637           109,596          100,244
-Cell area, flow                     13,639.9 um2     12,975.5 um2     14,789.4 um2     14,033.1 um2
+Cell area, sign-off                 13,640 um2       12,975 um2       14,789 um2       14,033 um2
 Power on the workload at TT         286.34 mW        285.41 mW        288.21 mW        287.24 mW
 Of it outside the SRAM model        31.41 mW         30.48 mW         33.29 mW         32.33 mW
 Setup at SS                         +23.5 ps         +40.6 ps         +14.9 ps         +32.5 ps
 Hold at FF                          +5.9 ps          +5.6 ps          +5.1 ps          +5.8 ps
 Clock slew at TT                    36.0 ps          24.5 ps          27.1 ps          27.9 ps
-Mean insertion at SS                not read         280.2 ps         290.0 ps         293.6 ps
+Mean insertion at SS                278.3 ps         280.2 ps         290.0 ps         293.6 ps
 ==================================  ===============  ===============  ===============  ===============
 
 The SRAM model is the memory's typical Liberty, 206.9 mW on the workload in each revision
-and release, and 1.5 mW a macro from the sign-off configuration, 48 mW. Outside it, the hold
-buffers fell from 1.50 to 0.49 mW in the final revision, and the rest of the logic stayed
-within 0.05 mW.
+and release, and 1.5 mW a macro from the sign-off configuration, 48 mW: 254.9 mW in all,
+sign-off's ``macro_power_mw``. The part outside it is ``power_mw`` less that. Summed by
+instance from sign-off's power table, the hold buffers fell from 1.50 to 0.49 mW in the
+final revision and from 1.30 to 0.41 mW in the base revision, and combinational power
+(sign-off's ``combinational_power_mw``, hold buffers included) from 8.51 to 7.51 mW and
+7.95 to 7.06 mW. The clock tree's share stayed at 9.24 mW (final) and went from 9.36 to
+9.33 mW (base).
 
 Release 1.0
 -----------

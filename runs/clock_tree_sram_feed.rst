@@ -49,8 +49,8 @@ ed6820b against those of 1.0, rebuilt from 3eb5251:
 ==================================  =============  =============  =============  =============
 Figure (sign-off clocks)            1.0 base       1.1 base       1.0 final      1.1 final
 ==================================  =============  =============  =============  =============
-Mean clock arrival at SS            not read       280.2 ps       290.0 ps       293.6 ps
-Skew of the registers               not read       25.6 ps        31.7 ps        33.2 ps
+Mean clock arrival at SS            278.3 ps       280.2 ps       290.0 ps       293.6 ps
+Skew of the registers               27.2 ps        25.6 ps        31.7 ps        33.2 ps
 Port registers from the mean        18.8 ps        16.4 ps        19.4 ps        18.3 ps
 Clock slew at TT                    36.0 ps        24.5 ps        27.1 ps        27.9 ps
 ==================================  =============  =============  =============  =============
@@ -69,11 +69,9 @@ attempts at the clock tree stage did not bring the mean back:
   and 293.3 ps (base, against 291.4 ps in 1.0), and 3,000 (final) and 1,400 (base) more cells
   behind the tree, the SRAMs being clocked later again.
 
-The mean insertion delay at SS therefore stays above 1.0's in the final revision, by 3.6 ps,
-and is listed in ``signoff/pending``. In the base revision 1.0's sign-off
-figure had not been read when release 1.1 was committed (its clocks check was still
-running); the flow's clock tree check reads 291.4 ps in 1.0 and 293.6 ps in 1.1 there, so the
-base revision is listed too.
+The mean insertion delay at SS therefore stays above 1.0's, by 3.6 ps in the final revision
+and 1.9 ps in the base revision, and is listed in ``signoff/pending``. The base revision's
+1.0 figure was read after release 1.1 was committed, once its clocks check had ended.
 
 The slew aim at 50 ps with a fix at the leaves (tried, not made)
 ----------------------------------------------------------------

@@ -56,13 +56,14 @@ change in the clock tree stage and after it ([runs/hold_buffers.rst](runs/hold_b
 - `10_eco` ends every layout: on its own extraction it repairs setup to 25 ps and hold to
   7 ps where they miss.
 
-**Release 1.1 is the commit that adds this section**, and its release run is one
-`make signoff RELEASE=1` in a clean clone of it. Until that run is recorded, the figures
-below come from the layouts of ed6820b (the same flow; a clean `make finish` of both
-revisions at 7 threads), read by the project's scripts and by `signoff run --only
-slack,electrical` and `--only power`; the 1.0 figures come from its release run at 3eb5251
-and, for the power split, from `signoff run --only power` on its layouts rebuilt from
-3eb5251.
+**Release 1.1 is the commit that renews `runs/signoff.csv` with the figures below**, and
+its release run is one `make signoff RELEASE=1` in a clean clone of it, recorded in
+[runs/release.rst](runs/release.rst). Until that run is recorded, the figures below come
+from the layouts of ed6820b (the same flow and the same layouts; a clean `make finish` of
+both revisions at 7 threads), read by the project's scripts and by `signoff run --only`
+runs of slack, electrical, clocks, power, placement and routing; the 1.0 figures come from
+its release run at 3eb5251 and, for the power split and the mean arrival, from the same
+checks on its layouts rebuilt from 3eb5251.
 
 | Figure | Target | 1.0 base | 1.1 base | 1.0 final | 1.1 final | Source |
 |---|---|---|---|---|---|---|
@@ -72,27 +73,27 @@ and, for the power split, from `signoff run --only power` on its layouts rebuilt
 | Setup at SS | at least 1.0 | +23.5 ps | +40.6 ps | +14.9 ps | +32.5 ps | sign-off slack |
 | Hold at FF | at least +5 ps | +5.9 ps | +5.6 ps | +5.1 ps | +5.8 ps | sign-off slack |
 | Power on the workload, TT | below 1.0 | 286.34 mW | 285.41 mW | 288.21 mW | 287.24 mW | sign-off power |
-| Of it outside the SRAM model | | 31.41 mW | 30.48 mW | 33.29 mW | 32.33 mW | sign-off power, per instance |
+| Of it outside the SRAM model | | 31.41 mW | 30.48 mW | 33.29 mW | 32.33 mW | sign-off power: `power_mw` less `macro_power_mw` |
 | Clock slew at TT | at most 45 ps | 36.0 ps | 24.5 ps | 27.1 ps | 27.9 ps | sign-off clocks |
-| Mean clock arrival at SS | at most 1.0 | not read | 280.2 ps | 290.0 ps | 293.6 ps | sign-off clocks |
+| Mean clock arrival at SS | at most 1.0 | 278.3 ps | 280.2 ps | 290.0 ps | 293.6 ps | sign-off clocks |
 | Port registers from the mean | at most 42.6 ps | 18.8 ps | 16.4 ps | 19.4 ps | 18.3 ps | sign-off clocks |
 | SLVT share | at most 32% | 9.2% | 8.7% | 8.6% | 8.2% | `check_vt_mix.py` |
 | Die, pins, blockages, SRAM places | as 1.0 | | same | | same | `make compare-1.0` |
 | Scan chains | 16, balanced | 16 x 919 | 16 x 919 | 16 x 1,007 | 16 x 1,007 | floorplan check, `make scan-shift` |
 
 The SRAM model is the memory's typical Liberty (206.9 mW in each revision on the workload)
-and 1.5 mW a macro from the sign-off configuration. The 1.1 figures of setup, hold and the
+and 1.5 mW a macro from the sign-off configuration, 254.9 mW in all (sign-off's
+`macro_power_mw`); the clock tree's share (`clock_power_mw`) is 9.33 and 9.24 mW in 1.1,
+against 9.36 and 9.24 mW in 1.0. The 1.1 figures of setup, hold and the
 clocks are from `signoff run --only slack,electrical,clocks` on the layouts of ed6820b, and
 the 1.0 mean arrival and power split from the same checks on 1.0's layouts rebuilt from
 3eb5251. Cell area, IR drop, DRC, LVS, equivalence, the views and the monitor access of 1.1
 are read in its release run.
 
-Open: the mean clock arrival at SS of the final revision is 3.6 ps above 1.0's, since the
+Open: the mean clock arrival at SS is 3.6 ps (final) and 1.9 ps (base) above 1.0's, since the
 SRAM clock buffers, hung higher in the tree, load nets that feed more registers; two
 further attempts did not bring it back ([runs/clock_tree_sram_feed.rst](runs/clock_tree_sram_feed.rst)).
-`signoff/pending` lists it. The base revision's 1.0 figure had not been read when this
-commit was made; the flow's clock tree check reads it 2.2 ps higher in 1.1, so it is listed
-too.
+`signoff/pending` lists both revisions.
 
 ## Status of release 1.0
 
