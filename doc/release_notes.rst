@@ -6,10 +6,15 @@ Release 1.1
 
 Release 1.1 hands over the same two revisions with the same RTL, testbench, die, pins,
 monitor keep-out, access patch and SRAM places as release 1.0, and new layouts: a quarter
-of 1.0's hold buffers, more setup margin, and less power. Release 1.1 is the commit that
-renews ``runs/signoff.csv`` with its figures; its release run, one ``make signoff
-RELEASE=1`` in a clean clone of it, is recorded in ``runs/release.rst``, and the README
-names the commit and the verdicts.
+of 1.0's hold buffers, more setup margin, and less power. Release 1.1 is commit 6107950;
+its release run, one ``make signoff RELEASE=1`` in a clean clone of it, gave SIGNOFF PASS
+under ``--release`` in both revisions in 3,949 s (456 s of layouts and the project's 37
+checks, then 1,778 s and 1,659 s of whole sign-off), and is recorded in
+``runs/release.rst``. ``make ci`` took 922 s.
+
+Open in release 1.1: the mean clock arrival at SS is 3.6 ps (final) and 1.9 ps (base) above
+1.0's, listed in ``signoff/pending`` ("Clock tree for release 1.1: the SRAM feeds, and the
+slew aim").
 
 What changed
 ~~~~~~~~~~~~

@@ -1,5 +1,101 @@
-Release runs of release 1.0
-===========================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6107950. Its release run is one ``make signoff RELEASE=1`` in a fresh
+clone of that commit beside the project's checkout, with ``build/`` linked to an empty
+folder under ``/var/cache``: the outline, both layouts to GDS and views side by side at 7
+threads each, the project's own checks (now with the hold and clock buffer counts and the
+comparison with release 1.0's layouts rebuilt from 3eb5251), and then a whole sign-off of
+each revision with the release bars, one after the other at 8 jobs.
+
+First attempt, at 643b335
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same run at 643b335, in a clone under ``/var/cache``, passed all 37 of the project's
+steps and every check of the final revision's whole sign-off but one, and was stopped
+during the base revision's:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 14033, recorded as 14542 (within 291)
+           fail setup_slack_ns: 0.032458, recorded as 0.01486 (within 0.017)
+   SIGNOFF FAIL jiaxing_sch-final (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` still held the figures of 1.0, and release 1.1 moves cell area and
+setup slack by more than 2%. ``signoff run --only placement,routing,power,slack --record``
+on the same layouts renewed them (6107950). The lock is compared only where the clone
+stands beside the lock's folder, so the second run was made from a clone beside the
+project's checkout.
+
+Release run, at 6107950
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff: layouts and checks done in 456 s
+   signoff: signoff-final passed in 1778 s
+   SIGNOFF PASS jiaxing_sch-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-base passed in 1659 s
+   SIGNOFF PASS jiaxing_sch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 39 passed, 0 failed in 3949 s
+
+Both reports carry ``"release": true`` and the verdict PASS, from signoff 1.6d, with the
+lock compared (3 of 3 items) and the record within 2% of ``runs/signoff.csv`` (17 of 17).
+Excerpts are in ``runs/excerpts/`` (``release_final_6107950.txt`` and
+``release_base_6107950.txt``). All 37 of the project's own steps passed, among them
+``hold-buffers`` (2,502 and 3,110 hold buffers, 1,425 and 1,181 clock tree buffers),
+``compare-1.0`` (die, 1,311 pins, 8 blockage layers and 32 SRAM places the same as in the
+1.0 layouts rebuilt from 3eb5251, which again counted 10,598 and 12,566 hold buffers),
+``scan-shift`` on the routed netlists, ``equiv`` and the broken-view and broken-abstract
+checks, which failed as they must. The final DEFs are byte for byte those of ed6820b, from
+which the figures of the README and the release notes were read before the run.
+
+=================================  ==========================================
+Figure (release run at 6107950)    Base / final
+=================================  ==========================================
+Setup slack, worst mode, corner    +40.6 ps / +32.5 ps (SS)
+Hold slack, worst mode, corner     +5.6 ps / +5.8 ps (FF)
+Clock slew at TT                   24.5 ps / 27.9 ps
+Port registers from the mean       16.4 ps / 18.3 ps
+Mean clock arrival at SS           280.2 ps / 293.6 ps
+Static IR drop, estimate           2.72% / 2.72%
+Power on the workload, estimate    285.4 mW / 287.2 mW
+Cell area                          12,975 um2 / 14,033 um2
+Mutants caught, all and control    28 of 30, 19 of 20 / 29 of 30, 19 of 20
+Lines and branches covered         100%, 100% / 100%, 100%
+DRC, LVS                           pass / pass (57 of 285 windows sampled)
+Views against the block, SS/TT/FF  0.56 / 0.38 / 0.34 ps; 0.47 / 0.51 / 0.48 ps
+=================================  ==========================================
+
+The first 16 hex digits of the SHA-256 digest of each view of release 1.1:
+
+==================================  ==================  ==================
+View                                Base                Final
+==================================  ==================  ==================
+``jiaxing_sch.gds``                 9f1db386cf6525f2    61b532ab3c8432c2
+``jiaxing_sch.lef``                 64c81e97c1f1e233    64c81e97c1f1e233
+``jiaxing_sch.spef``                7a2b4e22b7f6c813    1683579d8d109ba7
+``jiaxing_sch.v``                   12d8b7562b9e98fb    153f05826d9992d9
+``jiaxing_sch_func.sdc``            5920a8ba8b2cadb0    d1787e65c4a25613
+``jiaxing_sch_func_fast.lib``       8cfa5d0b9c9b08e3    bc5c0699ddd110aa
+``jiaxing_sch_func_slow.lib``       1950e1e4d665bc7a    7b8d85cca9155c9e
+``jiaxing_sch_func_typical.lib``    000b86aaa2bd9323    e72b0eb713d1edfc
+``jiaxing_sch_shift.sdc``           22592449eea5664b    f9d073930a23a008
+``jiaxing_sch_shift_fast.lib``      40df097c15c77a51    e0c2ac9d2214426d
+``jiaxing_sch_shift_slow.lib``      362341fa451d2b56    b7e055f5f01c1a9c
+``jiaxing_sch_shift_typical.lib``   db50e36123fd2c4e    df9632754528c1ee
+==================================  ==================  ==================
+
+The LEF abstracts are those of release 1.0, since the die, pins, keep-out and SRAM places
+did not change. ``make ci`` in a clean clone of 6107950 passed 40 of 40 steps in 922 s.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 3eb5251. Its release runs are one ``make signoff RELEASE=1`` in a
 fresh clone of that commit, with ``build/`` linked to an empty folder under
@@ -14,7 +110,7 @@ bars, one after the other at 8 jobs:
 Under ``--release`` an item on the pending list fails; ``signoff/pending`` is empty.
 
 Verdicts
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -32,7 +128,7 @@ revisions and at 168472e: nothing is frozen, the kit has no antenna rules, no re
 and no fault are listed, and no macro is a hardened block.
 
 The same layouts as at 168472e
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run rebuilt both revisions from the RTL. Every input that the sign-off reports list
 (RTL, testbench, SRAM model, constraints, design files, synthesized netlists, final
@@ -61,7 +157,7 @@ DRC, LVS                           pass / pass (57 of 285 windows sampled)
 =================================  ==========================================
 
 Views
------
+~~~~~
 
 The first 16 hex digits of the SHA-256 digest of each view, so that a rebuild can be
 compared. The two revisions' LEF abstracts are the same file, since they share the die,

@@ -67,3 +67,6 @@ eco,final,ed6820b,25.2,0.0,7.0,,0,14033.1,attempt G: E with 10_eco repairing set
 eco,base,ed6820b,25.2,0.0,7.0,,0,12975.5,attempt G: E with 10_eco repairing setup to 25 ps and hold to 7 ps; 2502 hold buffers and 1425 clock buffers
 eco,final,ed6820b+,25.1,0.0,7.2,,0,14028.9,attempt H: slew aim 50 ps and BUFx16f at leaves over 45 ps estimated at SS (4 threads); 1051 clock buffers and 4183 hold buffers; setup +14.4 before 10_eco; not made
 eco,base,ed6820b+,25.3,0.0,7.5,,0,12928.9,attempt H: slew aim 50 ps and BUFx16f at leaves over 45 ps estimated at SS (4 threads); 716 clock buffers and 3615 hold buffers; setup +14.1 before 10_eco; not made
+signoff,final,643b335,32.5,0.0,5.8,,0,14033.1,first release run (make signoff RELEASE=1 in a clone under /var/cache): SIGNOFF FAIL on record only (signoff.csv held 1.0 figures); lock not compared; base run stopped
+signoff,final,6107950,32.5,0.0,5.8,,0,14033.1,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts identical to ed6820b
+signoff,base,6107950,40.6,0.0,5.6,,0,12975.5,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts identical to ed6820b

@@ -56,14 +56,18 @@ change in the clock tree stage and after it ([runs/hold_buffers.rst](runs/hold_b
 - `10_eco` ends every layout: on its own extraction it repairs setup to 25 ps and hold to
   7 ps where they miss.
 
-**Release 1.1 is the commit that renews `runs/signoff.csv` with the figures below**, and
-its release run is one `make signoff RELEASE=1` in a clean clone of it, recorded in
-[runs/release.rst](runs/release.rst). Until that run is recorded, the figures below come
-from the layouts of ed6820b (the same flow and the same layouts; a clean `make finish` of
-both revisions at 7 threads), read by the project's scripts and by `signoff run --only`
-runs of slack, electrical, clocks, power, placement and routing; the 1.0 figures come from
-its release run at 3eb5251 and, for the power split and the mean arrival, from the same
-checks on its layouts rebuilt from 3eb5251.
+**Release 1.1 is commit 6107950, released with SIGNOFF PASS under `--release` in both
+revisions.** One `make signoff RELEASE=1` in a clean clone of 6107950 passed all 37 of the
+project's steps and gave SIGNOFF PASS in the whole release run of the final and of the base
+revision (29 checks passed each), 3,949 s in all ([runs/release.rst](runs/release.rst)). A
+first release run at 643b335 failed only the sign-off's record check, since
+`runs/signoff.csv` still held 1.0's figures. The 1.1 figures below were read on the layouts
+of ed6820b (the same flow; a clean `make finish` of both revisions at 7 threads) by the
+project's scripts and `signoff run --only` runs, and the release run at 6107950 gave the
+same final DEFs and the same sign-off figures. The 1.0 figures come from its release run
+at 3eb5251 and, for the power split and the mean arrival, from the same checks on its
+layouts rebuilt from 3eb5251. The commits after 6107950 hold only the records of its
+release run.
 
 | Figure | Target | 1.0 base | 1.1 base | 1.0 final | 1.1 final | Source |
 |---|---|---|---|---|---|---|
@@ -87,8 +91,9 @@ and 1.5 mW a macro from the sign-off configuration, 254.9 mW in all (sign-off's
 against 9.36 and 9.24 mW in 1.0. The 1.1 figures of setup, hold and the
 clocks are from `signoff run --only slack,electrical,clocks` on the layouts of ed6820b, and
 the 1.0 mean arrival and power split from the same checks on 1.0's layouts rebuilt from
-3eb5251. Cell area, IR drop, DRC, LVS, equivalence, the views and the monitor access of 1.1
-are read in its release run.
+3eb5251. In the release run the cell area was 12,975 and 14,033 um2 (1.0: 13,640 and
+14,789), the static IR drop 2.72% in both, DRC, LVS, equivalence and the monitor access
+passed, and the views agreed with the routed blocks within 0.56 ps.
 
 Open: the mean clock arrival at SS is 3.6 ps (final) and 1.9 ps (base) above 1.0's, since the
 SRAM clock buffers, hung higher in the tree, load nets that feed more registers; two
