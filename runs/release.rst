@@ -20,7 +20,6 @@ during the base revision's:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    FAIL  record       15 of 17 items passed, 0 s
            fail cell_area_um2: 14033, recorded as 14542 (within 291)
            fail setup_slack_ns: 0.032458, recorded as 0.01486 (within 0.017)
@@ -28,9 +27,9 @@ during the base revision's:
 
 ``runs/signoff.csv`` still held the figures of 1.0, and release 1.1 moves cell area and
 setup slack by more than 2%. ``signoff run --only placement,routing,power,slack --record``
-on the same layouts renewed them (6107950). The lock is compared only where the clone
-stands beside the lock's folder, so the second run was made from a clone beside the
-project's checkout.
+on the same layouts renewed them (6107950). That clone also found no locked files to compare
+(lock not applicable), since the locked files are found only from a clone beside the
+project's checkout, where the second run was made.
 
 Release run, at 6107950
 ~~~~~~~~~~~~~~~~~~~~~~~
