@@ -472,6 +472,11 @@ Addresses are byte addresses. Unlisted addresses are unmapped.
      - RW1
      - 0
      - protocol errors: dropped arrivals and departures
+   * - 0x0034
+     - ERROR_INPUTS
+     - RW1C
+     - 0
+     - bit i is set when a notice of input i is dropped (added in release 1.2)
    * - 0x0080 + 4i
      - LIMIT0 to LIMIT31
      - RW
@@ -495,6 +500,13 @@ the same edge when pi changes. GRANTS counts at the edge that ends phase 2, by t
 of inputs granted in that slot. ERRORS counts at the edge that ends the cycle after the
 write-back cycle of each dropped notice, by the number dropped in that write-back cycle. Over a long run, cycles
 divided by DECISIONS is 4 with the scheduler enable at 1.
+
+ERROR_INPUTS (added in release 1.2) tells which inputs dropped notices. Bit i is set at
+the edge at which ERRORS counts a dropped arrival or departure of input i, and stays set
+until software clears it. RW1C means that a write clears every bit written as 1 and leaves
+the bits written as 0. Unlike the counters, a bit that is set and cleared at the same edge
+reads 1 afterwards, so no dropped notice goes unreported. The register reads all 32 bits
+of ``ahb_hwdata``.
 
 Meetings on one resource
 ------------------------
@@ -523,6 +535,17 @@ Meetings on one resource
      - The read returns the written value.
    * - Counter clear and a counter event at one edge
      - The counter reads 0 afterwards.
+   * - ERROR_INPUTS write that clears bit i, and a dropped notice of input i counted at
+       the same edge (added in release 1.2)
+     - Bit i reads 1 afterwards. Bits written as 0 keep their value.
+   * - ERROR_INPUTS clearing write followed at once by a read of ERROR_INPUTS (added in
+       release 1.2)
+     - The read returns the value after the clear, so a bit cleared by the write reads 0
+       unless a dropped notice of its input was counted at the clear's edge.
+   * - ERROR_INPUTS bit set at the edge that ends a read's first data-phase cycle (added
+       in release 1.2)
+     - The read returns the value held in that cycle, without the new bit. The next read
+       returns it.
    * - CTRL write and the end of a slot at one edge
      - The slot that ends uses the old enables; the next slot uses the new.
    * - ``eg_stop`` changing at a slot boundary
