@@ -276,6 +276,82 @@ $(RELEASE_1_0_DIR)/build/%/final.def: $(RELEASE_1_0_DIR)/src/Makefile
 compare-1.0: $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.gds
 	python3 scripts/compare_revisions.py --names 1.0 1.1 $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.def
 
+# Release 1.2: the ERROR_INPUTS register, made as an ECO on the routed layouts of 1.1.
+# The patches in eco/ go onto a copy of the RTL and testbench, whose synthesis is the
+# reference of the equivalence proofs. The change itself runs on the end of 10_eco, and
+# the targets below run the usual rules on its build folder, ECO_BUILD.
+.PHONY: eco-source eco-synth eco-layout eco-views eco-views-check eco-monitor-access eco-sram-margin \
+  eco-equiv eco-equiv-broken eco-scan-shift eco-reset-x compare-1.1
+ECO_BUILD ?= $(BUILD)/eco
+RELEASE_BUILD ?= $(BUILD)
+ECO_STAGE = 11_error_inputs
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) \
+  FINAL=$(ECO_STAGE) RTL_LIST=$(ECO_BUILD)/src/files_$(REV).f THREADS=$(THREADS) \
+  SCAN_RECORD=$(ECO_BUILD)/$(REV)/reports/scan_chains_eco.txt
+
+# Copy the RTL and testbench, patch the copy, and list its files for each revision
+$(ECO_BUILD)/src/sums: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES) eco/base.json eco/final.json FORCE
+	$(call content_sum,patches)
+
+$(ECO_BUILD)/src/files_base.f $(ECO_BUILD)/src/files_final.f &: $(ECO_BUILD)/src/sums
+	@echo "eco: patching a copy of the RTL and testbench"
+	@rm -rf $(ECO_BUILD)/src/rtl $(ECO_BUILD)/src/tb
+	@cp -r rtl tb $(ECO_BUILD)/src/
+	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/src < $$patch || exit 1; done
+	@for rev in base final; do \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' eco/$$rev.json \
+	    > $(ECO_BUILD)/src/files_$$rev.f || exit 1; done
+
+eco-source: $(ECO_BUILD)/src/files_base.f
+
+# The patched RTL, synthesized as the equivalence reference
+eco-synth: eco-source
+	@$(ECO_MAKE) synth REV=$(REV)
+
+# The change on the routed layout of 1.1, then the final views and GDS
+$(ECO_BUILD)/%/sums/$(ECO_STAGE): $(RELEASE_BUILD)/%/10_eco.odb $(RELEASE_BUILD)/%/reports/scan_chains_cts.txt \
+    eco/error_inputs.tcl flow/report.tcl $(LAYOUT_COMMON) FORCE
+	$(call content_sum,$(LAYOUT_VERSION) rev=$*)
+
+$(ECO_BUILD)/%/$(ECO_STAGE).odb: $(ECO_BUILD)/%/sums/$(ECO_STAGE)
+	@echo "layout: ERROR_INPUTS change of $*"
+	$(call run_logged,$(call lay_out_eco,$*),$(ECO_BUILD)/$*/logs/$(ECO_STAGE).log)
+	@grep '^flow:' $(ECO_BUILD)/$*/logs/$(ECO_STAGE).log
+
+eco-layout: $(BUILD)/$(REV)/10_eco.odb
+	@$(ECO_MAKE) finish REV=$(REV)
+
+eco-views: eco-layout
+	@$(ECO_MAKE) views REV=$(REV)
+
+eco-views-check: eco-views
+	@$(ECO_MAKE) views-check REV=$(REV)
+
+eco-monitor-access: eco-views
+	@$(ECO_MAKE) monitor-access REV=$(REV)
+
+eco-sram-margin: eco-layout
+	@$(ECO_MAKE) sram-margin REV=$(REV)
+
+# The ECO netlist against the patched RTL, and a miswired copy that must fail
+eco-equiv: eco-layout eco-source
+	@$(ECO_MAKE) equiv REV=$(REV)
+
+eco-equiv-broken: eco-layout eco-source
+	@$(ECO_MAKE) equiv-broken REV=$(REV)
+
+# Scan shift through every chain of the ECO netlist, with the chains that the change wrote
+eco-scan-shift: eco-layout
+	@$(ECO_MAKE) scan-shift REV=$(REV) SCAN_NETLIST=$(ECO_BUILD)/$(REV)/final.v
+
+eco-reset-x: eco-source
+	@$(ECO_MAKE) reset-x REV=$(REV)
+
+# Release 1.1's layout against the ECO's: the same die, pins, blockages and SRAM places
+compare-1.1: eco-layout
+	python3 scripts/compare_revisions.py --names 1.1 1.2 $(BUILD)/$(REV)/final.def $(ECO_BUILD)/$(REV)/final.def
+
 # Continuous integration
 .PHONY: ci
 ci:
