@@ -357,8 +357,11 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set seen_next [add_net "u_regs.error_seen_next\[$bit\]"]
   add_cell NOR2x1_ASAP7_75t_L "u_regs.error_seen_set\[$bit\]" $error_place [list \
     A [pin_net $error_flop QN] B [nearest_reset $error_place] Y $seen_next]
+  # A flop whose output runs over 60 um to the read side gets the strongest drive, which
+  # keeps the slew of that wire within its limit
   set seen_n [add_net "u_regs.error_seen_n\[$bit\]"]
-  set seen [add_cell SDFHx1_ASAP7_75t_L "u_regs.error_seen\[$bit\]\$_SDFF_PP0_" $error_place [list \
+  set seen_master [expr {[distance $error_place $read_place] > 60000 ? "SDFHx4_ASAP7_75t_L" : "SDFHx1_ASAP7_75t_L"}]
+  set seen [add_cell $seen_master "u_regs.error_seen\[$bit\]\$_SDFF_PP0_" $error_place [list \
     CLK [pin_net $error_flop CLK] D $seen_next QN $seen_n]]
 
   # Hold the bit until a write clears it; a dropped notice at the same edge wins
@@ -527,10 +530,44 @@ proc route_changes {before round} {
   puts "flow: round $round: [dict size $touched] nets to route again"
   global_route -end_incremental
 
+  # Hold the wires of every other net that keeps 2 um away from the new and changed cells,
+  # so that the router moves only wires beside the change to make way for it
+  set near {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    lappend near [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] \
+      [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set box [[$net getWire] getBBox]
+    set beside 0
+    foreach area $near {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+        set beside 1
+        break
+      }
+    }
+    if {!$beside} {
+      $net setWireType FIXED
+      lappend held $net
+    }
+  }
+  puts "flow: round $round: [llength $held] nets held"
+
   detailed_route \
     -output_drc $report_dir/11_error_inputs_drc.rpt \
     -bottom_routing_layer M2 \
     -top_routing_layer M7
+
+  # Release the held wires
+  foreach net $held {
+    $net setWireType ROUTED
+  }
 
   # Cure antenna violations, if the rules find any, and route again
   set antenna_nets [check_antennas -report_file $report_dir/11_error_inputs_antenna.txt]
@@ -644,6 +681,13 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/11_error_inputs.spef
 }
 report_stage 11_error_inputs
+
+# Stop on any slew, capacitance or fanout over its limit, which the start layout had none of
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "flow: 11_error_inputs: $electrical pins over their slew, capacitance or fanout limits"
+if {$electrical > 0} {
+  error "flow: the change left $electrical pins over their electrical limits"
+}
 
 # Report the worst paths into, out of and through the new logic
 set new_flops [get_cells {u_regs.error_seen*$_SDFF_PP0_ u_regs.error_inputs*$_SDFF_PP0_}]

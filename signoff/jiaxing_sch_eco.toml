@@ -44,14 +44,14 @@ names = ["ahb_htrans[0]"]
 reason = "htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY; every write data bit is read since ERROR_INPUTS takes all 32"
 
 # The routed layout of release 1.1 is the start. Its die, pins and every placed cell stay.
-# Fill is taken out where the new cells stand and the rows are filled again.
 # Not kept: clock_tree, since the 64 new flops join existing leaf nets; netlist and logic,
 # since the change adds a register with its decode; base_layers, since new cells are placed.
+# Fill is taken out where the new cells stand and the rows are filled again; the comparison
+# does not count fill, so no exception is listed.
 [frozen]
 start = "build/$rev/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "a functional change as an ECO: new cells go into free sites and in place of fill, which is placed again; the clock tree gains loads on its leaf nets, the netlist and logic gain the register, and the base layers gain the new cells"
+reason = "a functional change as an ECO: new cells go into free sites and in place of fill; the clock tree gains loads on its leaf nets, the netlist and logic gain the register, and the base layers gain the new cells"
 
 # Bounds of the change, twice the estimate of 280 cells added, 2 resized and 550 nets routed again
 [[goal]]
