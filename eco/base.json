@@ -45,8 +45,6 @@
       "+test=backpressure",
       "+test=registers",
       "+test=errors",
-      "+test=error_inputs",
-      "+test=error_inputs_full",
       "+test=reset",
       "+test=limit_rate",
       "+test=limit_order",

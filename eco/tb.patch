@@ -341,25 +341,35 @@
          default: bus_read(A_GRANTS, d);
        endcase
        if (k == 12) begin
-@@ -1753,6 +1999,8 @@
+@@ -1752,7 +1998,17 @@
+       "logdiagonal": test_skewed(T_LOGDIAGONAL);
        "backpressure": test_backpressure();
        "registers": test_registers();
-       "errors": test_errors();
+-      "errors": test_errors();
++      // The ERROR_INPUTS tests follow the dropped-notice test in its run, each behind a
++      // reset, since sign-off takes at most 12 runs of the bench
++      "errors": begin
++        test_errors();
++        assert_reset(3);
++        test_error_inputs();
++        assert_reset(3);
++        test_error_inputs_full();
++      end
 +      "error_inputs": test_error_inputs();
 +      "error_inputs_full": test_error_inputs_full();
        "reset": test_reset();
        "limit_rate": test_limit_rate();
        "limit_order": test_limit_order();
-@@ -1779,7 +2027,7 @@
+@@ -1779,7 +2035,7 @@
      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
      high_ps = period_ps / 2;
      low_ps = period_ps - high_ps;
 -    watchdog_cycles = (test_name == "errors") ? 90000 : 40000;
-+    watchdog_cycles = (test_name == "errors" || test_name == "error_inputs_full") ? 90000 : 40000;
++    watchdog_cycles = (test_name == "errors") ? 200000 : (test_name == "error_inputs_full") ? 90000 : 40000;
      $display("test %s, seed %0d, clock period %0d ps, revision %0d", test_name, seed, period_ps, FINAL);
  
      rng = new(32'(seed));
-@@ -1813,6 +2061,7 @@
+@@ -1813,6 +2069,7 @@
      slots_seen = 0;
      for (int i = 0; i < 32; i++)
        grants_by_input[i] = 0;
