@@ -378,6 +378,13 @@ floorplan-picture: $(BUILD)/$(REV)/5_place.def
 	@mkdir -p doc/images
 	python3 scripts/floorplan_picture.py $< doc/images/$(REV)_floorplan.png
 
+# Picture of the ECO of release 1.2: the cells that it added over the 1.1 layout
+.PHONY: eco-picture
+eco-picture: eco-layout
+	@mkdir -p doc/images
+	python3 scripts/floorplan_picture.py $(ECO_BUILD)/$(REV)/final.def doc/images/$(REV)_eco.png \
+	  --added $(BUILD)/$(REV)/final.def
+
 # Floorplan DEF, for the check of the starting utilization
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb flow/floorplan_def.tcl
 	$(call run_logged,$(call lay_out,$*,floorplan_def),$(BUILD)/$*/logs/floorplan_def.log)

@@ -38,6 +38,10 @@ UPPER_OBSTRUCTION = ('#f39c12', '#a04000')
 PIN = '#6c3483'
 DIE = '#404040'
 
+# Cells that a later layout added over a start layout: flops, hold buffers and the rest
+ADDED = {'flop': '#e41a1c', 'hold': '#ff7f00', 'logic': '#1a9850'}
+ADDED_SIZE = 1.2
+
 
 class Picture:
     """ImageMagick drawing commands in pixels, from microns with y up."""
@@ -106,6 +110,8 @@ def main():
     parser.add_argument('png')
     parser.add_argument('--width', type=int, default=320, help='picture width in pixels')
     parser.add_argument('--lef', action='append', help='LEF files, by default the ASAP7 ones')
+    parser.add_argument('--added', metavar='START_DEF',
+                        help='mark the cells that the DEF has and this start layout has not')
     args = parser.parse_args()
 
     if not args.lef and 'FLOW_HOME' not in os.environ:
@@ -165,6 +171,23 @@ def main():
     # Upper obstructions over the outlines
     for box in upper:
         picture.rect(box, *UPPER_OBSTRUCTION, 1)
+
+    # Cells added over the start layout, drawn larger than they are to be seen
+    if args.added:
+        print(f'Reading {args.added}')
+        start = lefdef.read_def(args.added, lef, skip=('NETS', 'SPECIALNETS', 'FILLS', 'VIAS', 'PINS'))
+        counts = defaultdict(int)
+        for name, component in sorted(design.components.items()):
+            master = lef.macros.get(component.master)
+            if name in start.components or master is None or master.cls not in LOGIC or component.x is None:
+                continue
+            kind = 'flop' if component.master.startswith('SDF') else 'hold' if name.startswith('hold') else 'logic'
+            x = component.x / scale + master.width / 2
+            y = component.y / scale + master.height / 2
+            half = ADDED_SIZE / 2
+            picture.rect((x - half, y - half, x + half, y + half), ADDED[kind])
+            counts[kind] += 1
+        print('Added cells: ' + ', '.join(f'{count} {kind}' for kind, count in sorted(counts.items())))
 
     # Die outline
     picture.rect(die, 'none', DIE, 1)
