@@ -310,8 +310,12 @@ eco-synth: eco-source
 	@$(ECO_MAKE) synth REV=$(REV)
 
 # The change on the routed layout of 1.1, then the final views and GDS
+# The drop flags' order over the error count's adder, as the patched RTL's synthesis has it
+$(ECO_BUILD)/%/adder_order.tcl: $(RELEASE_BUILD)/%/10_eco.v $(ECO_BUILD)/%/synth.v scripts/adder_order.py
+	python3 scripts/adder_order.py $(RELEASE_BUILD)/$*/10_eco.v $(ECO_BUILD)/$*/synth.v $@
+
 $(ECO_BUILD)/%/sums/$(ECO_STAGE): $(RELEASE_BUILD)/%/10_eco.odb $(RELEASE_BUILD)/%/reports/scan_chains_cts.txt \
-    eco/error_inputs.tcl flow/report.tcl $(LAYOUT_COMMON) FORCE
+    $(ECO_BUILD)/%/adder_order.tcl eco/error_inputs.tcl flow/report.tcl $(LAYOUT_COMMON) FORCE
 	$(call content_sum,$(LAYOUT_VERSION) rev=$*)
 
 $(ECO_BUILD)/%/$(ECO_STAGE).odb: $(ECO_BUILD)/%/sums/$(ECO_STAGE)
@@ -319,7 +323,7 @@ $(ECO_BUILD)/%/$(ECO_STAGE).odb: $(ECO_BUILD)/%/sums/$(ECO_STAGE)
 	$(call run_logged,$(call lay_out_eco,$*),$(ECO_BUILD)/$*/logs/$(ECO_STAGE).log)
 	@grep '^flow:' $(ECO_BUILD)/$*/logs/$(ECO_STAGE).log
 
-eco-layout: $(BUILD)/$(REV)/10_eco.odb
+eco-layout: $(BUILD)/$(REV)/10_eco.odb eco-source
 	@$(ECO_MAKE) finish REV=$(REV)
 
 eco-views: eco-layout

@@ -389,6 +389,42 @@ for {set bit 0} {$bit < 32} {incr bit} {
   lappend new_flops $seen $held
 }
 
+# Give the error count's adder inputs the drop flags in the order that the synthesis of the
+# patched RTL gives them. The count is the same for any order, since every flag adds one,
+# but the equivalence proof can only follow the adder tree when both netlists feed it alike.
+# A flag whose new adder input stands over 30 um from its flop drives it through a buffer
+# beside the flop, since the flop was placed for a near input.
+set order [open $::env(ADDER_ORDER)]
+set reordered 0
+set far_inputs {}
+while {[gets $order line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line name pin flag
+  set adder [cell $name]
+  set iterm [$adder findITerm $pin]
+  set flag_flop [cell "g_in\[$flag\].u_qstate.update_error\$_SDFF_PP0_"]
+  set flag_net [pin_net $flag_flop QN]
+  if {[$iterm getNet] eq $flag_net} continue
+  $iterm disconnect
+  $iterm connect $flag_net
+  incr reordered
+  if {[distance [location $adder] [location $flag_flop]] > 30000} {
+    dict lappend far_inputs $flag $iterm
+  }
+}
+close $order
+dict for {flag iterms} $far_inputs {
+  set flag_flop [cell "g_in\[$flag\].u_qstate.update_error\$_SDFF_PP0_"]
+  set buffered [add_net "u_regs.error_flag\[$flag\]"]
+  add_cell BUFx4_ASAP7_75t_L "u_regs.error_flag_buffer\[$flag\]" [location $flag_flop] \
+    [list A [pin_net $flag_flop QN] Y $buffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+}
+puts "flow: $reordered adder inputs take another drop flag, [dict size $far_inputs] of the flags through a buffer"
+
 # Legalize the new cells alone, with every other cell locked in place
 proc legalize {before} {
   set locked {}
@@ -608,7 +644,7 @@ if {$setup < $start_setup - 2 || $hold < 5} {
   # Keep the repair off the cells of the start layout, which may then only gain buffers
   # on their nets, and leave it the new cells
   set_dont_touch [get_cells *]
-  unset_dont_touch [get_cells {u_regs.error_* u_regs.read_word_merge* ahb_hwdata_input*}]
+  unset_dont_touch [get_cells {u_regs.error_seen* u_regs.error_inputs* u_regs.error_flag* u_regs.read_word_merge* ahb_hwdata_input*}]
   if {$setup < $start_setup - 2} {
     repair_timing -setup -setup_margin $start_setup
   }
@@ -618,6 +654,12 @@ if {$setup < $start_setup - 2 || $hold < 5} {
   legalize $before
   set rerouted [lsort -unique [concat $rerouted [route_changes $before 2]]]
   time_extracted $build_dir/11_error_inputs_routed.spef
+}
+
+# Stop where the repair left setup below zero or hold below 5 ps
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 5} {
+  save_stage 11_error_inputs_failed
+  error "flow: the change left setup at [format %.1f [sta::worst_slack -max]] ps and hold at [format %.1f [sta::worst_slack -min]] ps"
 }
 
 # Fill the rows again and write the final views
