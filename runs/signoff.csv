@@ -29,3 +29,33 @@ jiaxing_sch-final,setup_slack_ns,0.032458
 jiaxing_sch-final,synth_cells,87222
 jiaxing_sch-final,timed_endpoints,85702
 jiaxing_sch-final,wire_length_um,705317
+jiaxing_sch_eco-base,bench_cycles,16515
+jiaxing_sch_eco-base,bench_cycles_per_decision,4
+jiaxing_sch_eco-base,cell_area_um2,13022.8
+jiaxing_sch_eco-base,core_area_um2,25945.9
+jiaxing_sch_eco-base,die_area_um2,26650.8
+jiaxing_sch_eco-base,excepted_endpoints,4
+jiaxing_sch_eco-base,exceptions,3
+jiaxing_sch_eco-base,hold_slack_ns,0.004906
+jiaxing_sch_eco-base,max_delays_ns,6.386
+jiaxing_sch_eco-base,period_ns,0.851
+jiaxing_sch_eco-base,power_mw,285.595
+jiaxing_sch_eco-base,setup_slack_ns,0.034016
+jiaxing_sch_eco-base,synth_cells,80957
+jiaxing_sch_eco-base,timed_endpoints,78886
+jiaxing_sch_eco-base,wire_length_um,693800
+jiaxing_sch_eco-final,bench_cycles,16515
+jiaxing_sch_eco-final,bench_cycles_per_decision,4
+jiaxing_sch_eco-final,cell_area_um2,14085.3
+jiaxing_sch_eco-final,core_area_um2,25945.9
+jiaxing_sch_eco-final,die_area_um2,26650.8
+jiaxing_sch_eco-final,excepted_endpoints,4
+jiaxing_sch_eco-final,exceptions,3
+jiaxing_sch_eco-final,hold_slack_ns,0.005493
+jiaxing_sch_eco-final,max_delays_ns,6.386
+jiaxing_sch_eco-final,period_ns,0.851
+jiaxing_sch_eco-final,power_mw,287.445
+jiaxing_sch_eco-final,setup_slack_ns,0.026703
+jiaxing_sch_eco-final,synth_cells,87350
+jiaxing_sch_eco-final,timed_endpoints,86022
+jiaxing_sch_eco-final,wire_length_um,716047
