@@ -167,6 +167,9 @@ synthesized cells, rise to 13.4% and 13.9% in placement, where timing-driven pla
 takes them freely, and fall to 8.7% and 8.2% after routing (``scripts/check_vt_mix.py`` on
 the same layouts). The specification's ceiling is
 32%, and synthesis and every stage from the clock tree on stop when a netlist passes it.
+Release 1.2's ECO adds 315 and 356 cells to those layouts, the ERROR_INPUTS register with
+its decode and hold buffers ("ERROR_INPUTS: the ECO of release 1.2"), and synthesis of the
+patched RTL gives 80,957 and 87,350 cells.
 
 Timing budget
 -------------

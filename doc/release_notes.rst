@@ -1,6 +1,72 @@
 Jiaxing-SCH release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 hands over both revisions with one new register, ERROR_INPUTS at 0x0034, made
+as an ECO on the routed layouts of release 1.1. Bit i is set at the edge at which ERRORS
+counts a dropped arrival or departure of input i, and a write clears the bits written as
+1; a set and a clearing write of one bit at one edge leave it set ("Jiaxing-SCH
+interface", Registers and Meetings on one resource). Nothing else changes at the ports or
+registers, and the die, pins, monitor keep-out, access patch and SRAM places are those of
+1.1.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL, testbench, constraints and layout flow of 1.1 are as they were. ``make finish``
+  still builds the 1.1 layouts.
+- ``eco/rtl.patch`` adds the register to ``sch_regs``; ``eco/tb.patch`` adds it to the
+  reference model and adds the runs ``error_inputs`` and ``error_inputs_full``, which
+  follow ``errors`` in its run, since sign-off takes at most 12 runs of the bench. make
+  applies both to a copy in ``build/eco/src``, whose synthesis is the equivalence
+  reference.
+- ``eco/error_inputs.tcl`` runs on the end of ``10_eco``: 64 new scan flops and their
+  logic, placed in free sites and in place of fill next to the logic they join, the new
+  flops on the clock leaves of their neighbours and four to each scan chain, the touched
+  nets routed again with the wires of the other nets held, hold repaired on the new nets,
+  fill, DEF, netlist and parasitics. No cell of 1.1 moved or was removed, and none was
+  resized. The drop flags feed the error count's adder in the order that the patched
+  RTL's synthesis gives them, so that the equivalence check can decide the count.
+- ``signoff/jiaxing_sch_eco.toml`` is the ECO's sign-off configuration, with the locked
+  limits, a ``[frozen]`` table on the 1.1 layout (ports, pins, pin order, outline and
+  placement kept) and bounds of twice the estimate on the cells added and resized and on
+  the nets routed again. ``make signoff`` builds the 1.1 layouts, the ECO of each revision
+  and its views and checks, and runs this configuration for each revision.
+- The scan chains grow to 923 (base) and 1,011 (final) flops. The new flops' places are in
+  "Jiaxing-SCH integration notes", Scan; a test pattern set of 1.1 does not fit 1.2.
+- ``ahb_hwdata[31:16]``, unread in 1.1, drive an input buffer each.
+
+1.1 against 1.2
+~~~~~~~~~~~~~~~
+
+1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2 (``signoff run
+signoff/jiaxing_sch_eco.toml -D rev=REV -j 8 --record``, SIGNOFF PASS in both), with cell
+counts by ``scripts/check_hold_buffers.py``; 1.1 figures are from its release run at
+6107950 ("ERROR_INPUTS: the ECO of release 1.2").
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              1.1 base         1.2 base         1.1 final        1.2 final
+==================================  ===============  ===============  ===============  ===============
+Cells and SRAMs, without fill       93,637           93,952           100,244          100,600
+Cells added, resized, moved                          315, 0, 0                         356, 0, 0
+Nets routed again                                    860                               830
+Cell area, sign-off                 12,975.5 um2     13,022.8 um2     14,033.1 um2     14,085.3 um2
+Power on the workload at TT         285.41 mW        285.60 mW        287.24 mW        287.45 mW
+Setup at SS                         +40.6 ps         +34.0 ps         +32.5 ps         +26.7 ps
+Hold at FF                          +5.6 ps          +4.9 ps          +5.8 ps          +5.5 ps
+Clock slew at TT                    24.5 ps          28.1 ps          27.9 ps          29.3 ps
+Mean clock arrival at SS            280.2 ps         281.2 ps         293.6 ps         295.1 ps
+Static IR drop                      2.72%            2.72%            2.72%            2.72%
+SLVT share                          8.7%             8.7%             8.2%             8.2%
+Scan chains                         16 x 919         16 x 923         16 x 1,007       16 x 1,011
+==================================  ===============  ===============  ===============  ===============
+
+Open in release 1.2, listed in ``signoff/pending``: setup at SS is 6.6 ps (base) and 5.8 ps
+(final) below 1.1's, where the ECO was to give at most 2 ps, and hold at FF is +4.9 ps in
+the base revision, under the 5 ps asked. Every sign-off limit is met.
+
 Release 1.1
 -----------
 

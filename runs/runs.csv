@@ -70,3 +70,16 @@ eco,base,ed6820b+,25.3,0.0,7.5,,0,12928.9,attempt H: slew aim 50 ps and BUFx16f 
 signoff,final,643b335,32.5,0.0,5.8,,0,14033.1,first release run (make signoff RELEASE=1 in a clone under /var/cache): SIGNOFF FAIL on record only (signoff.csv held 1.0 figures); lock not compared; base run stopped
 signoff,final,6107950,32.5,0.0,5.8,,0,14033.1,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts identical to ed6820b
 signoff,base,6107950,40.6,0.0,5.6,,0,12975.5,release run (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); layouts identical to ed6820b
+error_inputs,base,1da3091+,8.4,,-11.3,,0,,run 1 before repair: decode at the request flops and an LVT OR2 into read_word; the setup repair resized 6 cells and moved one; stopped
+error_inputs,base,1da3091+,25.3,0.0,-11.1,,0,,run 2 before repair: address taps beside their flops and an SLVT OR2; the hold repair upsized and moved one hold buffer; stopped
+error_inputs,base,1da3091+,25.3,0.0,7.1,,0,13019.1,run 3: repair with every start cell held; 289 cells added; 578 nets by the stage
+error_inputs,final,1da3091+,22.2,0.0,7.1,,0,14084.1,run 3: setup +8.0 ps after routing on served to mark_ahead through a far scan link; 353 cells added
+error_inputs,base,932b398+,25.3,0.0,7.1,,0,13018.9,run 4: least-detour stitching and reset and scan enable nets by slack; 285 cells; sign-off: 973 nets routed again and 30 slew misses
+error_inputs,final,932b398+,24.0,0.0,7.1,,0,14080.1,run 4: 326 cells; sign-off: 1093 nets routed again
+error_inputs,final,932b398+,24.0,0.0,7.1,,0,14082.9,run 6: BUFx4 behind far error_seen flops; 354 cells; sign-off: 1106 nets routed again (bound 1100)
+error_inputs,final,3f1e737+,23.6,0.0,7.1,,0,14082.2,run 7: SDFHx4 far seen flops and wires 2 um from the change held; 326 cells; 826 nets by the DEFs
+error_inputs,final,a149ea9+,-63.9,-133.4,7.1,,0,14082.2,run 9: drop flags in the reference's adder order without buffers; not kept
+error_inputs,base,450bdd2,25.6,0.0,7.2,,0,13022.8,run 10: adder order and flag buffers; whole sign-off PASS: setup +34.0 and hold +4.9 ps; 315 cells; 860 nets
+error_inputs,final,450bdd2,21.5,0.0,7.1,,0,14085.3,run 10: adder order and flag buffers; whole sign-off PASS: setup +26.7 and hold +5.5 ps; 356 cells; 830 nets
+error_inputs,base,450bdd2+,25.8,0.0,7.7,,0,13035.0,run 11: critical nets held and hold repaired to 9 ps; 481 cells added; not kept
+error_inputs,base,450bdd2+,20.2,0.0,6.8,,0,13023.8,run 11: a BUFx2 on each write data input; sign-off setup +19.0 and hold +4.6 ps; not kept

@@ -23,6 +23,56 @@ edges (purple) and the cell density (grey). The routed layouts are in
 - Run records and the run table: [runs/](runs/)
 - Tools, their versions and which one runs each step: [tools/README.rst](tools/README.rst)
 
+## Release 1.2
+
+Release 1.2 adds the ERROR_INPUTS register (0x0034, write 1 to clear): bit i is set when a
+notice of input i is dropped, at the edge at which ERRORS counts it ("Jiaxing-SCH
+interface", Registers). It is made as an ECO on the routed layouts of release 1.1, whose
+RTL, testbench, constraints and flow stay as they are: the RTL and testbench changes are
+patches in [eco/](eco/README.rst) that make applies to a copy, and the layout change is the
+stage `eco/error_inputs.tcl` on the end of `10_eco`. It adds 64 flops and their logic
+beside the queue-state flags and the register block, stitches the flops four to each scan
+chain, and routes only the touched nets, with the wires of the others held. Its own
+sign-off configuration, `signoff/jiaxing_sch_eco.toml`, freezes the ports, pins, pin
+order, outline and placement of release 1.1 and bounds the change.
+
+<img src="doc/images/final_eco.png" width="320" alt="Cells that the ECO added to the final revision">
+
+The picture shows the cells that the ECO added to the final revision (`make eco-picture
+REV=final`): flops in red, hold buffers in orange, other logic in green.
+
+| Figure | Target | 1.1 base | 1.2 base | 1.1 final | 1.2 final | Source |
+|---|---|---|---|---|---|---|
+| Sign-off of the ECO configuration | SIGNOFF PASS | | pass | | pass | whole sign-off |
+| Cells added (estimate 280) | at most 560 | | 315 | | 356 | sign-off frozen |
+| Cells resized, moved, removed | at most 4, 0, 0 | | 0, 0, 0 | | 0, 0, 0 | sign-off frozen |
+| Nets routed again (estimate 550) | at most 1,100 | | 860 | | 830 | sign-off frozen |
+| Setup at SS | within 2 ps of 1.1 | +40.6 ps | +34.0 ps | +32.5 ps | +26.7 ps | sign-off slack |
+| Hold at FF | within 2 ps of 1.1, at least +5 ps | +5.6 ps | +4.9 ps | +5.8 ps | +5.5 ps | sign-off slack |
+| Power on the workload, TT | | 285.41 mW | 285.60 mW | 287.24 mW | 287.45 mW | sign-off power |
+| Cell area | | 12,975.5 um2 | 13,022.8 um2 | 14,033.1 um2 | 14,085.3 um2 | sign-off placement |
+| Cells and SRAMs, no fill | | 93,637 | 93,952 | 100,244 | 100,600 | `check_hold_buffers.py` |
+| SLVT share | at most 32% | 8.7% | 8.7% | 8.2% | 8.2% | `check_vt_mix.py` |
+| Static IR drop | at most 3% | 2.72% | 2.72% | 2.72% | 2.72% | sign-off ir |
+| Die, pins, blockages, SRAM places | as 1.1 | | same | | same | `make compare-1.1` |
+| Scan chains | 16, within 2 flops | 16 x 919 | 16 x 923 | 16 x 1,007 | 16 x 1,011 | `make eco-scan-shift` |
+| Mutants caught, all and control | 85% and 70% | 28, 19 | 28, 19 | 29, 19 | 29, 19 | sign-off mutants |
+
+The 1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2
+(`signoff run signoff/jiaxing_sch_eco.toml -D rev=REV -j 8 --record`), which gave SIGNOFF
+PASS in both with 29 checks passed, and from the project's scripts on the same layouts; the
+1.1 figures from 1.1's release run at 6107950. Equivalence (sign-off's equiv and rtl, and
+eqcheck in `make eco-equiv`), the patched testbench on RTL and on the ECO netlist,
+coverage, DRC and LVS passed. The run record is
+[runs/eco_error_inputs.rst](runs/eco_error_inputs.rst).
+
+Open in 1.2, listed in `signoff/pending`: setup at SS lost 6.6 ps (base) and 5.8 ps (final)
+against 1.1, where 2 ps may be given, and hold at FF is +4.9 ps in the base revision, under
+5 ps. In the final revision the loss comes from feeding the error count's adder the drop
+flags in the order of the patched RTL's synthesis, which the equivalence check needs to
+decide the count; in the base revision an untouched path beside the new cells lost it, and
+the worst hold is a new write data path. Three more attempts moved the losses elsewhere.
+
 ## Release 1.0
 
 **Release 1.0 is commit 3eb5251, released with SIGNOFF PASS under `--release` in both
@@ -154,9 +204,11 @@ open or was not checked:
 
 ## Hand-off views
 
-`make views REV=base` and `make views REV=final` write the GDS, LEF abstract, netlist,
-SPEF, constraints of each mode and a Liberty timing model for each mode at the SS, TT and
-FF corners into `build/REV/views/`. See [doc/integration.rst](doc/integration.rst).
+`make eco-views REV=base` and `make eco-views REV=final` write release 1.2's views, from
+the ECO, into `build/eco/REV/views/`: the GDS, LEF abstract, netlist, SPEF, constraints of
+each mode and a Liberty timing model for each mode at the SS, TT and FF corners. `make
+views REV=...` writes release 1.1's into `build/REV/views/`. See
+[doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -171,7 +223,11 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make place REV=final` | placed database and DEF |
 | `make finish REV=final` | routed database, final DEF, netlist and GDS |
 | `make compare-1.0 REV=final` | release 1.0's layout rebuilt from 3eb5251, and the die, pins, blockages and SRAM places compared with this one |
-| `make views REV=final` | hand-off views in `build/final/views/` |
+| `make views REV=final` | release 1.1's hand-off views in `build/final/views/` |
+| `make eco-layout REV=final` | the ECO of release 1.2 on the routed 1.1 layout, in `build/eco/final/` |
+| `make eco-views REV=final` | release 1.2's hand-off views in `build/eco/final/views/` |
+| `make eco-equiv REV=final`, `make eco-scan-shift REV=final` | the ECO netlist proved against the patched RTL, and its chains shifted |
+| `make compare-1.1 REV=final` | the ECO's die, pins, blockages and SRAM places against 1.1's |
 | `make views-check REV=final` | abstract pins and each corner's model against the routed block |
 | `make monitor-access REV=final` | the chip's route to the monitor through the abstract |
 | `make sram-margin REV=final` | slack of the SRAMs' paths and the SRAM values that end it |
@@ -181,12 +237,14 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
 | `tests/run_bench.sh final` | every testbench run in Verilator |
 | `make ci` | the CI checks |
-| `make signoff` | both revisions from the RTL to GDS and views, the project's checks and a whole sign-off of each |
+| `make signoff` | both revisions from the RTL to GDS and views, the ECO of each, the project's checks, and a whole sign-off of each revision's ECO configuration (with `RELEASE_1_1=1` also of release 1.1's) |
 | `make signoff RELEASE=1` | the same, with the release bars in each whole sign-off |
 
 `build/` should be a link to a folder outside the checkout, for example
-`ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision is
-`signoff run signoff/jiaxing_sch.toml -D rev=final`.
+`ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision's ECO is
+`signoff run signoff/jiaxing_sch_eco.toml -D rev=final`, after `make eco-synth REV=final`
+and `make eco-layout REV=final`; that of release 1.1 is `signoff run
+signoff/jiaxing_sch.toml -D rev=final`.
 
 ## Test command
 
@@ -195,6 +253,8 @@ ASAP7 platform under `$FLOW_HOME`.
 It runs the function checks, coverage and mutants of both revisions, the project's own
 checks on their bad inputs, the layout of both revisions through routing with the
 floorplan, clock tree and routing checks, the early sign-off on each placed DEF, the
-equivalence proof and the scan shift on each routed netlist, and ends with a line
+equivalence proof and the scan shift on each routed netlist, the ECO of each revision
+with its routing check, equivalence proof, scan shift, patched bench and mutants, and ends
+with a line
 `N passed, N failed`. The two layouts and the function checks run side by side, at 7
 threads a layout; a clean clone took 30 min 43 s at d4203c8 (runs/closure.rst).
