@@ -12,6 +12,12 @@ interface", Registers and Meetings on one resource). Nothing else changes at the
 registers, and the die, pins, monitor keep-out, access patch and SRAM places are those of
 1.1.
 
+Release 1.2 is commit 1fc6748. Its release run, one ``make signoff RELEASE=1`` in a clean
+clone of it, passed the project's 69 steps and gave SIGNOFF PASS under ``--release`` in the
+ECO configuration of both revisions, in 5,034 s (651 s of layouts and checks, then 2,154 s
+and 2,078 s of whole sign-off), and is recorded in ``runs/release.rst``. ``make ci`` took
+1,231 s.
+
 What changed
 ~~~~~~~~~~~~
 

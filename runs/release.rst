@@ -1,6 +1,43 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 1fc6748. Its release run is one ``make signoff RELEASE=1`` in a fresh
+clone of that commit beside the project's checkout, with ``build/`` linked to an empty
+folder under ``/var/cache``: the outline, both 1.1 layouts to GDS and views side by side at
+7 threads each with the project's checks of release 1.1, then in each lane the ECO of
+release 1.2 on that layout with its views and the same checks, the checks on bad inputs,
+and a whole sign-off of each revision's ECO configuration with the release bars, one after
+the other at 8 jobs.
+
+A first attempt, a few minutes earlier in the same clone, stopped when the disk filled
+during the final revision's ECO stage (``No space left on device``), and 19 of its 69
+steps failed for that reason alone. Old build folders were removed, and the run was made
+again from an empty ``build/``.
+
+.. code-block:: text
+
+   signoff: layouts and checks done in 651 s
+   signoff: signoff-jiaxing_sch_eco-final passed in 2154 s
+   SIGNOFF PASS jiaxing_sch_eco-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: signoff-jiaxing_sch_eco-base passed in 2078 s
+   SIGNOFF PASS jiaxing_sch_eco-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: 69 passed, 0 failed in 5034 s
+
+Both reports carry ``"release": true``, with the lock compared and the record check passed
+against ``runs/signoff.csv``. Setup, hold, power, cell area and the frozen figures equal
+those of the sign-off at 450bdd2: setup +34.0 / +26.7 ps at SS, hold +4.9 / +5.5 ps at FF,
+315 / 356 cells added, 860 / 830 nets routed again (base / final). The three misses in
+``signoff/pending`` are project rows, so the release bars pass with them open.
+
+The ECO DEFs of the release run are byte for byte those of the layouts signed off at
+450bdd2 (``runs/eco_error_inputs.rst``), and the 1.1 DEFs those of release 1.1. Excerpts
+of the reports are in ``runs/excerpts/`` (``release_eco_base_1fc6748.txt``,
+``release_eco_final_1fc6748.txt``, and ``eco_signoff_base_450bdd2.txt`` and
+``eco_signoff_final_450bdd2.txt`` with the frozen and goal items).
+
 Release 1.1
 -----------
 

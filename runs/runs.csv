@@ -83,3 +83,5 @@ error_inputs,base,450bdd2,25.6,0.0,7.2,,0,13022.8,run 10: adder order and flag b
 error_inputs,final,450bdd2,21.5,0.0,7.1,,0,14085.3,run 10: adder order and flag buffers; whole sign-off PASS: setup +26.7 and hold +5.5 ps; 356 cells; 830 nets
 error_inputs,base,450bdd2+,25.8,0.0,7.7,,0,13035.0,run 11: critical nets held and hold repaired to 9 ps; 481 cells added; not kept
 error_inputs,base,450bdd2+,20.2,0.0,6.8,,0,13023.8,run 11: a BUFx2 on each write data input; sign-off setup +19.0 and hold +4.6 ps; not kept
+signoff,final,1fc6748,26.7,0.0,5.5,,0,14085.3,release run of 1.2 (make signoff RELEASE=1 in a clean clone): ECO configuration SIGNOFF PASS with --release (30 passed); DEFs identical to 450bdd2
+signoff,base,1fc6748,34.0,0.0,4.9,,0,13022.8,release run of 1.2 (make signoff RELEASE=1 in a clean clone): ECO configuration SIGNOFF PASS with --release (30 passed); DEFs identical to 450bdd2

@@ -58,6 +58,14 @@ REV=final`): flops in red, hold buffers in orange, other logic in green.
 | Scan chains | 16, within 2 flops | 16 x 919 | 16 x 923 | 16 x 1,007 | 16 x 1,011 | `make eco-scan-shift` |
 | Mutants caught, all and control | 85% and 70% | 28, 19 | 28, 19 | 29, 19 | 29, 19 | sign-off mutants |
 
+**Release 1.2 is commit 1fc6748, released with SIGNOFF PASS under `--release` in both
+revisions.** One `make signoff RELEASE=1` in a clean clone of 1fc6748 rebuilt the 1.1
+layouts and the ECO of both revisions, passed all 69 of the project's steps, and gave
+SIGNOFF PASS in the whole release run of the ECO configuration of the final and of the base
+revision (30 checks passed each), 5,034 s in all ([runs/release.rst](runs/release.rst)).
+Its ECO DEFs are byte for byte those signed off at 450bdd2, so the figures below hold for
+the release. The commits after 1fc6748 hold only its records.
+
 The 1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2
 (`signoff run signoff/jiaxing_sch_eco.toml -D rev=REV -j 8 --record`), which gave SIGNOFF
 PASS in both with 29 checks passed, and from the project's scripts on the same layouts; the
@@ -116,8 +124,10 @@ of ed6820b (the same flow; a clean `make finish` of both revisions at 7 threads)
 project's scripts and `signoff run --only` runs, and the release run at 6107950 gave the
 same final DEFs and the same sign-off figures. The 1.0 figures come from its release run
 at 3eb5251 and, for the power split and the mean arrival, from the same checks on its
-layouts rebuilt from 3eb5251. The commits after 6107950 hold only the records of its
-release run.
+layouts rebuilt from 3eb5251. The commits after 6107950 up to 21d3339 hold only the
+records of its release run. Release 1.1 stays buildable from its commit, as 1.0 does: `git
+worktree add ../jiaxing-1.1 6107950`, then `make signoff RELEASE=1` there; in release 1.2,
+`make finish` still builds 1.1's layouts unchanged.
 
 | Figure | Target | 1.0 base | 1.1 base | 1.0 final | 1.1 final | Source |
 |---|---|---|---|---|---|---|
@@ -257,4 +267,5 @@ equivalence proof and the scan shift on each routed netlist, the ECO of each rev
 with its routing check, equivalence proof, scan shift, patched bench and mutants, and ends
 with a line
 `N passed, N failed`. The two layouts and the function checks run side by side, at 7
-threads a layout; a clean clone took 30 min 43 s at d4203c8 (runs/closure.rst).
+threads a layout; with the ECO of release 1.2, a clean clone passed all 54 steps in
+1,231 s at e184adb.
