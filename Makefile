@@ -276,85 +276,19 @@ $(RELEASE_1_0_DIR)/build/%/final.def: $(RELEASE_1_0_DIR)/src/Makefile
 compare-1.0: $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.gds
 	python3 scripts/compare_revisions.py --names 1.0 1.1 $(RELEASE_1_0_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.def
 
-# Release 1.2: the ERROR_INPUTS register, made as an ECO on the routed layouts of 1.1.
-# The patches in eco/ go onto a copy of the RTL and testbench, whose synthesis is the
-# reference of the equivalence proofs. The change itself runs on the end of 10_eco, and
-# the targets below run the usual rules on its build folder, ECO_BUILD.
-.PHONY: eco-source eco-synth eco-layout eco-views eco-views-check eco-monitor-access eco-sram-margin \
-  eco-equiv eco-equiv-broken eco-scan-shift eco-reset-x compare-1.1
-ECO_BUILD ?= $(BUILD)/eco
-RELEASE_BUILD ?= $(BUILD)
-ECO_STAGE = 11_error_inputs
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) RELEASE_BUILD=$(BUILD) \
-  FINAL=$(ECO_STAGE) RTL_LIST=$(ECO_BUILD)/src/files_$(REV).f THREADS=$(THREADS) \
-  SCAN_RECORD=$(ECO_BUILD)/$(REV)/reports/scan_chains_eco.txt
+# Release 1.1's layout of a revision, rebuilt from its commit in the same way, against this one
+.PHONY: compare-1.1
+RELEASE_1_1 = 6107950
+RELEASE_1_1_DIR = $(BUILD)/release-1.1
+$(RELEASE_1_1_DIR)/src/Makefile:
+	@mkdir -p $(@D)
+	git archive $(RELEASE_1_1) | tar -x -C $(@D)
 
-# Copy the RTL and testbench, patch the copy, and list its files for each revision
-$(ECO_BUILD)/src/sums: $(wildcard rtl/*.v tb/*.sv) $(ECO_PATCHES) eco/base.json eco/final.json FORCE
-	$(call content_sum,patches)
+$(RELEASE_1_1_DIR)/build/%/final.def: $(RELEASE_1_1_DIR)/src/Makefile
+	$(call run_logged,$(MAKE) -C $(RELEASE_1_1_DIR)/src finish REV=$* BUILD=$(abspath $(RELEASE_1_1_DIR))/build THREADS=$(THREADS),$(RELEASE_1_1_DIR)/logs/$*.log)
 
-$(ECO_BUILD)/src/files_base.f $(ECO_BUILD)/src/files_final.f &: $(ECO_BUILD)/src/sums
-	@echo "eco: patching a copy of the RTL and testbench"
-	@rm -rf $(ECO_BUILD)/src/rtl $(ECO_BUILD)/src/tb
-	@cp -r rtl tb $(ECO_BUILD)/src/
-	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/src < $$patch || exit 1; done
-	@for rev in base final; do \
-	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' eco/$$rev.json \
-	    > $(ECO_BUILD)/src/files_$$rev.f || exit 1; done
-
-eco-source: $(ECO_BUILD)/src/files_base.f
-
-# The patched RTL, synthesized as the equivalence reference
-eco-synth: eco-source
-	@$(ECO_MAKE) synth REV=$(REV)
-
-# The change on the routed layout of 1.1, then the final views and GDS
-# The drop flags' order over the error count's adder, as the patched RTL's synthesis has it
-$(ECO_BUILD)/%/adder_order.tcl: $(RELEASE_BUILD)/%/10_eco.v $(ECO_BUILD)/%/synth.v scripts/adder_order.py
-	python3 scripts/adder_order.py $(RELEASE_BUILD)/$*/10_eco.v $(ECO_BUILD)/$*/synth.v $@
-
-$(ECO_BUILD)/%/sums/$(ECO_STAGE): $(RELEASE_BUILD)/%/10_eco.odb $(RELEASE_BUILD)/%/reports/scan_chains_cts.txt \
-    $(ECO_BUILD)/%/adder_order.tcl eco/error_inputs.tcl flow/report.tcl $(LAYOUT_COMMON) FORCE
-	$(call content_sum,$(LAYOUT_VERSION) rev=$*)
-
-$(ECO_BUILD)/%/$(ECO_STAGE).odb: $(ECO_BUILD)/%/sums/$(ECO_STAGE)
-	@echo "layout: ERROR_INPUTS change of $*"
-	$(call run_logged,$(call lay_out_eco,$*),$(ECO_BUILD)/$*/logs/$(ECO_STAGE).log)
-	@grep '^flow:' $(ECO_BUILD)/$*/logs/$(ECO_STAGE).log
-
-eco-layout: $(BUILD)/$(REV)/10_eco.odb eco-source
-	@$(ECO_MAKE) finish REV=$(REV)
-
-eco-views: eco-layout
-	@$(ECO_MAKE) views REV=$(REV)
-
-eco-views-check: eco-views
-	@$(ECO_MAKE) views-check REV=$(REV)
-
-eco-monitor-access: eco-views
-	@$(ECO_MAKE) monitor-access REV=$(REV)
-
-eco-sram-margin: eco-layout
-	@$(ECO_MAKE) sram-margin REV=$(REV)
-
-# The ECO netlist against the patched RTL, and a miswired copy that must fail
-eco-equiv: eco-layout eco-source
-	@$(ECO_MAKE) equiv REV=$(REV)
-
-eco-equiv-broken: eco-layout eco-source
-	@$(ECO_MAKE) equiv-broken REV=$(REV)
-
-# Scan shift through every chain of the ECO netlist, with the chains that the change wrote
-eco-scan-shift: eco-layout
-	@$(ECO_MAKE) scan-shift REV=$(REV) SCAN_NETLIST=$(ECO_BUILD)/$(REV)/final.v
-
-eco-reset-x: eco-source
-	@$(ECO_MAKE) reset-x REV=$(REV)
-
-# Release 1.1's layout against the ECO's: the same die, pins, blockages and SRAM places
-compare-1.1: eco-layout
-	python3 scripts/compare_revisions.py --names 1.1 1.2 $(BUILD)/$(REV)/final.def $(ECO_BUILD)/$(REV)/final.def
+compare-1.1: $(RELEASE_1_1_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.gds
+	python3 scripts/compare_revisions.py --names 1.1 1.3 $(RELEASE_1_1_DIR)/build/$(REV)/final.def $(BUILD)/$(REV)/final.def
 
 # Continuous integration
 .PHONY: ci
@@ -381,13 +315,6 @@ picture: $(BUILD)/$(REV)/$(PICTURE_STAGE).def
 floorplan-picture: $(BUILD)/$(REV)/5_place.def
 	@mkdir -p doc/images
 	python3 scripts/floorplan_picture.py $< doc/images/$(REV)_floorplan.png
-
-# Picture of the ECO of release 1.2: the cells that it added over the 1.1 layout
-.PHONY: eco-picture
-eco-picture: eco-layout
-	@mkdir -p doc/images
-	python3 scripts/floorplan_picture.py $(ECO_BUILD)/$(REV)/final.def doc/images/$(REV)_eco.png \
-	  --added $(BUILD)/$(REV)/final.def
 
 # Floorplan DEF, for the check of the starting utilization
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb flow/floorplan_def.tcl

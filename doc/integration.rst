@@ -11,12 +11,12 @@ sizes and margins behind the layout are derived in "Jiaxing-SCH plan".
 Hand-off views
 --------------
 
-The views of release 1.2 come from its ECO: ``make eco-views REV=base`` and ``make
-eco-views REV=final`` build every view of a revision in ``build/eco/REV/views/`` from the
-stage ``11_error_inputs``, which adds the ERROR_INPUTS register to the routed layout of
-release 1.1. ``make views`` builds release 1.1's views in ``build/REV/views/`` from its
-last layout stage, ``10_eco``, the repair of the routed layout on its own extraction. The
-cell is ``jiaxing_sch`` in both revisions and both releases, with the same files:
+``make views REV=base`` and ``make views REV=final`` build every view of a revision in
+``build/REV/views/`` from the last layout stage, ``10_eco``, the repair of the routed
+layout on its own extraction. The views of release 1.2 come from its ECO on the routed
+layouts of release 1.1, and are built in a checkout of its commit, 1fc6748, with ``make
+eco-views REV=...`` into ``build/eco/REV/views/``. The cell is ``jiaxing_sch`` in both
+revisions and every release, with the same files:
 
 ===============================  ===========================================================
 View                             File
@@ -260,7 +260,8 @@ hold ``scan_en`` at 0 in functional operation, where capture runs at 851 ps.
 Release 1.2 adds 64 flops, the two of ERROR_INPUTS for each input, four to each chain, so
 a pattern set of release 1.1 does not fit it either. The ECO put each new flop into the
 chain link that it lengthens least, so the order of the 1.1 flops is kept and the new ones
-stand between them. The ECO's record is ``build/eco/REV/reports/scan_chains_eco.txt``.
+stand between them. In a build of 1fc6748 the ECO's record is
+``build/eco/REV/reports/scan_chains_eco.txt``.
 The tables give each new flop's place in its chain, counted from 1 at the ``scan_in``
 end, as ``scripts/eco_scan_table.py`` prints it from that record ("seen i" is
 ``u_regs.error_seen[i]``, "inputs i" is ``u_regs.error_inputs[i]``).

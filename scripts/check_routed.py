@@ -9,9 +9,6 @@ from pathlib import Path
 # Corner names as sign-off gives them in its slack items
 CORNERS = {"slow": "SS", "fast": "FF"}
 
-# The ECO of release 1.2, which routes its changes in rounds
-ECO_STAGE = "11_error_inputs"
-
 
 class Unreadable(Exception):
     pass
@@ -23,14 +20,13 @@ def read_lines(path):
     return path.read_text().splitlines()
 
 
-def log_figure(path, pattern, rounds=False):
-    """The number in the one line of the log that matches pattern, or in the last
-    of them where a stage routes in rounds."""
+def log_figure(path, pattern):
+    """The number in the one line of the log that matches pattern."""
     found = [re.fullmatch(pattern, line) for line in read_lines(path)]
     found = [match for match in found if match]
-    if not found or (len(found) != 1 and not rounds):
+    if len(found) != 1:
         raise Unreadable(f"{path} has {len(found)} lines like '{pattern}', expected one")
-    return int(found[-1].group(1))
+    return int(found[0].group(1))
 
 
 def drc_markers(path):
@@ -126,20 +122,14 @@ def main():
             match = re.search(r"\bfinal=(\S+)", line)
             if match:
                 final_stage = match.group(1)
-        if final_stage not in ("9_finish", "10_eco", ECO_STAGE):
+        if final_stage not in ("9_finish", "10_eco"):
             raise Unreadable(f"no final stage in {args.build_dir / 'sums' / 'final'}")
-        if final_stage == ECO_STAGE:
-            routed = [ECO_STAGE]
-            antenna_stage = ECO_STAGE
-        else:
-            routed = ["8_route"] + (["10_eco"] if final_stage == "10_eco" else [])
-            antenna_stage = "8_route"
+        routed = ["8_route"] + (["10_eco"] if final_stage == "10_eco" else [])
         print(f"check_routed: {args.rev}: final views from {final_stage}, routed by {', '.join(routed)}")
 
         # Count the router's markers, its own report against the check after it
         for stage in routed:
-            counted = log_figure(logs / f"{stage}.log", rf"flow: {stage}: (\d+) routing violations",
-                                 rounds=stage == ECO_STAGE)
+            counted = log_figure(logs / f"{stage}.log", rf"flow: {stage}: (\d+) routing violations")
             router = drc_markers(reports / f"{stage}_drc.rpt")
             checked = drc_markers(reports / f"{stage}_drc_check.rpt")
             if counted != len(checked):
@@ -149,12 +139,11 @@ def main():
                 judge("routing", item, f"{max(router.count(item), checked.count(item))} markers after {stage}")
 
         # Antenna nets after routing
-        antenna_nets = log_figure(logs / f"{antenna_stage}.log", r"flow: (\d+) nets break the antenna rules",
-                                  rounds=antenna_stage == ECO_STAGE)
-        read_lines(reports / f"{antenna_stage}_antenna.txt")
-        print(f"check_routed: {antenna_stage}: {antenna_nets} antenna nets")
+        antenna_nets = log_figure(logs / "8_route.log", r"flow: (\d+) nets break the antenna rules")
+        read_lines(reports / "8_route_antenna.txt")
+        print(f"check_routed: 8_route: {antenna_nets} antenna nets")
         if antenna_nets:
-            judge("antenna", "nets", f"{antenna_nets} nets after {antenna_stage}")
+            judge("antenna", "nets", f"{antenna_nets} nets after 8_route")
 
         # Slack at each corner, from the final stage's summary
         slack = read_summary(reports / f"{final_stage}_summary.txt", args.rev)

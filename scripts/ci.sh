@@ -74,23 +74,11 @@ layout_lane() {
   run "hold-buffers-$revision" python3 scripts/check_hold_buffers.py "$build/$revision/final.def" --rev "$revision"
   run "equiv-$revision" make equiv REV="$revision" BUILD="$build"
   run "scan-shift-routed-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
-
-  # The ECO of release 1.2 on the routed layout, its netlist against the patched RTL,
-  # its chains, and the patched bench with its mutants
-  run "eco-layout-$revision" make eco-layout REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-routed-$revision" python3 scripts/check_routed.py "$build/eco/$revision" --rev "$revision"
-  run "eco-equiv-$revision" make eco-equiv REV="$revision" BUILD="$build"
-  run "eco-scan-shift-$revision" make eco-scan-shift REV="$revision" BUILD="$build"
-  run "eco-function-$revision" signoff run signoff/jiaxing_sch_eco.toml -D rev="$revision" -j "$SIGNOFF_JOBS" \
-    --out "$build/signoff/ci-eco-function-$revision" --only lock,design,bench,coverage
-  run "eco-mutants-$revision" signoff run signoff/jiaxing_sch_eco.toml -D rev="$revision" -j "$SIGNOFF_JOBS" \
-    --out "$build/signoff/ci-eco-mutants-$revision" --only mutants
 }
 
 # Synthesize the final revision and set the outline first, since the base revision's
 # floorplan takes the die from it
 run outline make outline REV=final BUILD="$build" THREADS=8
-run eco-source make eco-source BUILD="$build"
 
 # Run the three lanes side by side, each with its own status file
 start=$SECONDS
@@ -117,7 +105,6 @@ done
 run scan-shift-broken make scan-shift-broken REV=final BUILD="$build" SCAN_NETLIST="$build/scan/final/5_place.v"
 run compare-revisions python3 scripts/compare_revisions.py "$build/base/final.def" "$build/final/final.def"
 run equiv-broken make equiv-broken REV=final BUILD="$build"
-run eco-equiv-broken make eco-equiv-broken REV=final BUILD="$build"
 
 if [ $failed -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

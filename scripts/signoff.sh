@@ -1,9 +1,8 @@
 #!/bin/bash
 # Whole sign-off of both revisions
 #
-# Builds each revision to GDS and its hand-off views, and the ECO of release 1.2 on
-# each routed layout, runs the project's own checks on the layouts, then one whole
-# sign-off run a revision and configuration, one after the other.
+# Builds each revision to GDS and its hand-off views, runs the project's own checks
+# on the layouts, then one whole sign-off run a revision, one after the other.
 # With RELEASE=1 the whole runs apply the release bars (--release), under which
 # an item on the pending list fails.
 set -u
@@ -60,34 +59,13 @@ revision_lane() {
   run "compare-1.0-$revision" make compare-1.0 REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
 }
 
-# The ERROR_INPUTS change of release 1.2 on the routed layout, with the same checks
-eco_lane() {
-  local revision=$1
-  local eco=$build/eco
-  run "eco-layout-$revision" make eco-layout REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-synth-$revision" make eco-synth REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-views-$revision" make eco-views REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-views-check-$revision" make eco-views-check REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-monitor-access-$revision" make eco-monitor-access REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-sram-margin-$revision" make eco-sram-margin REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
-  run "eco-floorplan-$revision" python3 scripts/check_floorplan.py "$eco/$revision/final.def" --rev "$revision" --skip utilization --routed
-  run "eco-vt-mix-$revision" python3 scripts/check_vt_mix.py "$eco/$revision/final.def"
-  run "eco-routed-$revision" python3 scripts/check_routed.py "$eco/$revision" --rev "$revision"
-  run "eco-equiv-$revision" make eco-equiv REV="$revision" BUILD="$build"
-  run "eco-scan-shift-$revision" make eco-scan-shift REV="$revision" BUILD="$build"
-  run "eco-reset-x-$revision" make eco-reset-x REV="$revision" BUILD="$build"
-  run "eco-hold-buffers-$revision" python3 scripts/check_hold_buffers.py "$eco/$revision/final.def" --rev "$revision"
-  run "compare-1.1-$revision" make compare-1.1 REV="$revision" BUILD="$build"
-}
-
 # Set the outline from the final revision, then lay out both revisions side by side
 run outline make outline REV=final BUILD="$build" THREADS=8
 run release-1.0-source make "$build/release-1.0/src/Makefile" BUILD="$build"
 start=$SECONDS
-run eco-source make eco-source BUILD="$build"
-{ revision_lane final; eco_lane final; } > "$build/signoff-logs/lane-final.out" 2>&1 &
+revision_lane final > "$build/signoff-logs/lane-final.out" 2>&1 &
 final_pid=$!
-{ revision_lane base; eco_lane base; } > "$build/signoff-logs/lane-base.out" 2>&1 &
+revision_lane base > "$build/signoff-logs/lane-base.out" 2>&1 &
 base_pid=$!
 wait $final_pid $base_pid
 for revision in final base; do
@@ -102,19 +80,11 @@ echo "signoff: layouts and checks done in $((SECONDS - start)) s"
 run compare-revisions python3 scripts/compare_revisions.py "$build/base/final.def" "$build/final/final.def"
 run monitor-access-broken make monitor-access-broken REV=final BUILD="$build"
 run views-check-broken make views-check-broken REV=final BUILD="$build"
-run eco-equiv-broken make eco-equiv-broken REV=final BUILD="$build"
 
-# The sign-off command, one whole run at a time: the ECO configuration of each revision,
-# and with RELEASE_1_1=1 release 1.1's own as well, whose layouts make rebuilds unchanged
-configurations=(jiaxing_sch_eco)
-if [ "${RELEASE_1_1:-0}" = 1 ]; then
-  configurations+=(jiaxing_sch)
-fi
-for configuration in "${configurations[@]}"; do
-  for revision in final base; do
-    run "signoff-$configuration-$revision" signoff run "signoff/$configuration.toml" -D rev="$revision" -j "$jobs" "${release[@]}"
-    grep -E '^SIGNOFF ' "$build/signoff-logs/signoff-$configuration-$revision.log"
-  done
+# The sign-off command, one whole run at a time
+for revision in final base; do
+  run "signoff-$revision" signoff run signoff/jiaxing_sch.toml -D rev="$revision" -j "$jobs" "${release[@]}"
+  grep -E '^SIGNOFF ' "$build/signoff-logs/signoff-$revision.log"
 done
 
 if [ $failed -gt 0 ]; then

@@ -39,5 +39,5 @@ reason = "rst_n is asynchronous at the pin and enters the two-flop reset synchro
 # AHB inputs that no register needs
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "registers are at most 16 bits wide and counters clear on any write; htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY"
+names = ["ahb_htrans[0]"]
+reason = "htrans bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY; every write data bit is read since ERROR_INPUTS takes all 32"

@@ -111,8 +111,6 @@ run_case routed_violations 1 "routing slack" routed routed_violations base
 run_case routed_violations_pending 0 "" routed routed_violations base routed_pending.txt
 run_case routed_missing_figure 2 "read" routed routed_missing base
 run_case routed_other_revision 2 "read" routed routed_good final
-run_case routed_eco_good 0 "" routed routed_eco_good base
-run_case routed_eco_violations 1 "antenna routing slack" routed routed_eco_violations base
 
 echo "check_scripts: $((count - failed)) of $count cases as expected, logs in $logs"
 [[ $failed == 0 ]]

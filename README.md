@@ -29,12 +29,23 @@ Release 1.2 adds the ERROR_INPUTS register (0x0034, write 1 to clear): bit i is 
 notice of input i is dropped, at the edge at which ERRORS counts it ("Jiaxing-SCH
 interface", Registers). It is made as an ECO on the routed layouts of release 1.1, whose
 RTL, testbench, constraints and flow stay as they are: the RTL and testbench changes are
-patches in [eco/](eco/README.rst) that make applies to a copy, and the layout change is the
-stage `eco/error_inputs.tcl` on the end of `10_eco`. It adds 64 flops and their logic
-beside the queue-state flags and the register block, stitches the flops four to each scan
-chain, and routes only the touched nets, with the wires of the others held. Its own
-sign-off configuration, `signoff/jiaxing_sch_eco.toml`, freezes the ports, pins, pin
+patches that make applies to a copy, and the layout change is a stage on the end of
+`10_eco`. It adds 64 flops and their logic beside the queue-state flags and the register
+block, stitches the flops four to each scan chain, and routes only the touched nets, with
+the wires of the others held. Its own sign-off configuration freezes the ports, pins, pin
 order, outline and placement of release 1.1 and bounds the change.
+
+The register is now part of `rtl/` and `tb/`, and the next layout starts afresh, so the
+ECO's patches, layout stage, sign-off configuration and make targets exist only in the
+commit of release 1.2. Release 1.2 stays buildable from it: `git worktree add
+../jiaxing-1.2 1fc6748`, then, in that folder and with its own `build/`, `make eco-layout
+REV=base` (or `final`) builds release 1.1's layout of the revision and the ECO on it into
+`build/eco/REV/`, `make eco-views REV=base` writes its hand-off views, and `make eco-equiv
+REV=base` and `make eco-scan-shift REV=base` prove its netlist against the patched RTL and
+shift its chains. The whole sign-off of one revision is `signoff run
+signoff/jiaxing_sch_eco.toml -D rev=base` there, after `make eco-synth REV=base` and `make
+eco-layout REV=base`, and `make signoff RELEASE=1` repeats the release run. Every make
+target named in this section is one of 1fc6748.
 
 <img src="doc/images/final_eco.png" width="320" alt="Cells that the ECO added to the final revision">
 
@@ -64,7 +75,7 @@ layouts and the ECO of both revisions, passed all 69 of the project's steps, and
 SIGNOFF PASS in the whole release run of the ECO configuration of the final and of the base
 revision (30 checks passed each), 5,034 s in all ([runs/release.rst](runs/release.rst)).
 Its ECO DEFs are byte for byte those signed off at 450bdd2, so the figures below hold for
-the release. The commits after 1fc6748 hold only its records.
+the release. The commits after 1fc6748 up to 633a740 hold only its records.
 
 The 1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2
 (`signoff run signoff/jiaxing_sch_eco.toml -D rev=REV -j 8 --record`), which gave SIGNOFF
@@ -127,7 +138,9 @@ at 3eb5251 and, for the power split and the mean arrival, from the same checks o
 layouts rebuilt from 3eb5251. The commits after 6107950 up to 21d3339 hold only the
 records of its release run. Release 1.1 stays buildable from its commit, as 1.0 does: `git
 worktree add ../jiaxing-1.1 6107950`, then `make signoff RELEASE=1` there; in release 1.2,
-`make finish` still builds 1.1's layouts unchanged.
+`make finish` still built 1.1's layouts unchanged. `make compare-1.1 REV=base` (or `final`)
+rebuilds release 1.1's layout of a revision from `git archive 6107950` into
+`build/release-1.1/` and compares it with the current one.
 
 | Figure | Target | 1.0 base | 1.1 base | 1.0 final | 1.1 final | Source |
 |---|---|---|---|---|---|---|
@@ -214,11 +227,10 @@ open or was not checked:
 
 ## Hand-off views
 
-`make eco-views REV=base` and `make eco-views REV=final` write release 1.2's views, from
-the ECO, into `build/eco/REV/views/`: the GDS, LEF abstract, netlist, SPEF, constraints of
-each mode and a Liberty timing model for each mode at the SS, TT and FF corners. `make
-views REV=...` writes release 1.1's into `build/REV/views/`. See
-[doc/integration.rst](doc/integration.rst).
+`make views REV=base` and `make views REV=final` write the GDS, LEF abstract, netlist,
+SPEF, constraints of each mode and a Liberty timing model for each mode at the SS, TT and
+FF corners into `build/REV/views/`. Release 1.2's views come from its ECO and are built
+from its commit (Release 1.2, above). See [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -233,11 +245,8 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make place REV=final` | placed database and DEF |
 | `make finish REV=final` | routed database, final DEF, netlist and GDS |
 | `make compare-1.0 REV=final` | release 1.0's layout rebuilt from 3eb5251, and the die, pins, blockages and SRAM places compared with this one |
-| `make views REV=final` | release 1.1's hand-off views in `build/final/views/` |
-| `make eco-layout REV=final` | the ECO of release 1.2 on the routed 1.1 layout, in `build/eco/final/` |
-| `make eco-views REV=final` | release 1.2's hand-off views in `build/eco/final/views/` |
-| `make eco-equiv REV=final`, `make eco-scan-shift REV=final` | the ECO netlist proved against the patched RTL, and its chains shifted |
-| `make compare-1.1 REV=final` | the ECO's die, pins, blockages and SRAM places against 1.1's |
+| `make compare-1.1 REV=final` | release 1.1's layout rebuilt from 6107950, and the die, pins, blockages and SRAM places compared with this one |
+| `make views REV=final` | hand-off views in `build/final/views/` |
 | `make views-check REV=final` | abstract pins and each corner's model against the routed block |
 | `make monitor-access REV=final` | the chip's route to the monitor through the abstract |
 | `make sram-margin REV=final` | slack of the SRAMs' paths and the SRAM values that end it |
@@ -247,14 +256,12 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
 | `tests/run_bench.sh final` | every testbench run in Verilator |
 | `make ci` | the CI checks |
-| `make signoff` | both revisions from the RTL to GDS and views, the ECO of each, the project's checks, and a whole sign-off of each revision's ECO configuration (with `RELEASE_1_1=1` also of release 1.1's) |
+| `make signoff` | both revisions from the RTL to GDS and views, the project's checks and a whole sign-off of each |
 | `make signoff RELEASE=1` | the same, with the release bars in each whole sign-off |
 
 `build/` should be a link to a folder outside the checkout, for example
-`ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision's ECO is
-`signoff run signoff/jiaxing_sch_eco.toml -D rev=final`, after `make eco-synth REV=final`
-and `make eco-layout REV=final`; that of release 1.1 is `signoff run
-signoff/jiaxing_sch.toml -D rev=final`.
+`ln -s /var/cache/jiaxing_sch/build build`. The whole sign-off of one revision is
+`signoff run signoff/jiaxing_sch.toml -D rev=final`.
 
 ## Test command
 
@@ -263,9 +270,7 @@ signoff/jiaxing_sch.toml -D rev=final`.
 It runs the function checks, coverage and mutants of both revisions, the project's own
 checks on their bad inputs, the layout of both revisions through routing with the
 floorplan, clock tree and routing checks, the early sign-off on each placed DEF, the
-equivalence proof and the scan shift on each routed netlist, the ECO of each revision
-with its routing check, equivalence proof, scan shift, patched bench and mutants, and ends
-with a line
+equivalence proof and the scan shift on each routed netlist, and ends with a line
 `N passed, N failed`. The two layouts and the function checks run side by side, at 7
-threads a layout; with the ECO of release 1.2, a clean clone passed all 54 steps in
-1,231 s at e184adb.
+threads a layout. The run has 40 steps. At e184adb, with the 14 steps of release 1.2's ECO
+beside them, a clean clone passed all 54 in 1,231 s.
