@@ -43,6 +43,3 @@ check_views = VIEW_DIR=$(BUILD)/$(1)/views CORNER=$(2) MODEL_CORNER=$(3) CHECK_D
 
 # check_sram_margin REV CORNER: slack of the SRAMs' own paths in the routed block, by laypnr
 check_sram_margin = REV=$(1) CORNER=$(2) BLOCK_DB=$(BUILD)/$(1)/$(FINAL).odb BLOCK_SPEF=$(BUILD)/$(1)/$(FINAL).spef SDC_FILE=$(SDC) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) scripts/sram_margin.tcl
-
-# lay_out_eco REV: the change of eco/ on the routed layout of REV in RELEASE_BUILD, into ECO_BUILD
-lay_out_eco = REV=$(1) BUILD_DIR=$(ECO_BUILD)/$(1) START_DB=$(RELEASE_BUILD)/$(1)/10_eco.odb SCAN_RECORD=$(RELEASE_BUILD)/$(1)/reports/scan_chains_cts.txt ADDER_ORDER=$(ECO_BUILD)/$(1)/adder_order.tcl SDC_FILE=$(SDC) FLOW_DIR=flow THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) eco/error_inputs.tcl
