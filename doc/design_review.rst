@@ -203,3 +203,98 @@ requirements alone, by a reviewer who had no part in it. The draft under review 
      - minor
      - None needed in the plan, whose column table numbers the columns from 0.
      - Plan text
+
+Spare cell review
+-----------------
+
+The spare cell plan of release 1.3 (plan, section Spare cells) was read by a reviewer who had
+no part in it, with the requirements and that section in hand, before the flow placed any
+spare. The reviewer modelled the centre computation from the text alone. The draft had 54
+clusters of 20 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A centre on the core edge or the keep-out's edge has about 2.3 um of row a side, and
+       four rows of it hold 9.0 um of the 10.5 um that 20 cells need.
+     - serious
+     - 16 cells (8.2 um) a cluster, rows up to 3 um from the centre, and the spare step
+       stops when a cluster's cells do not fit its window.
+     - Spare step of both layouts (60 of 60 clusters placed); ``spare-mix`` of the floorplan
+       check
+   * - S2
+     - The grid was not defined exactly, the 54 clusters could not be rebuilt from the text,
+       and a grid that covers exactly the 18 um stop leaves a hole at every moved point.
+     - serious
+     - The grid is given by origin and pitch (17 um) with the stop at 18.5 um, and the check
+       holds the count of 60.
+     - ``spare-clusters`` of the floorplan check, and its cases ``spares_count`` and
+       ``spares_no_cluster``
+   * - S3
+     - Spare flops with a tied clock leave unclocked registers and unconstrained endpoints,
+       which timing checks may fail.
+     - serious
+     - None in the design. The tie cell's Liberty function is a constant, so the timer
+       disables those checks.
+     - Sign-off ``slack``, ``electrical``, ``constrained`` and ``clocks`` of both layouts
+   * - S4
+     - The scan flop's D, SE and SI pins are M2 shapes with V1 cuts inside the cell, so
+       "every pin on M1" and "may change M2 and V1" are wrong.
+     - serious
+     - A metal-only change keeps every cell's own layout and reaches a pin at its own
+       shapes. Signals are routed on M2 to M7 only.
+     - Plan text; ``layers-signal`` of the floorplan check on both routed layouts
+   * - S5
+     - One low tie drives 28 inputs, and a fanout limit would fail every cluster.
+     - moderate
+     - 21 and 14 inputs with the new mix. Neither Liberty nor the constraints limit fanout.
+     - Sign-off ``electrical`` of both layouts
+   * - S6
+     - The clock-tree stage skipped every dont-touch cell, so a dont-touch functional flop
+       would leave its chain.
+     - moderate
+     - The stage passes over cells by the ``spare_`` prefix.
+     - ``scan-chains`` and ``scan-balance`` of the floorplan check; ``make scan-shift``
+   * - S7
+     - The spares' power was not given, and counts by cell kind would take the spare
+       buffers for hold or clock buffers.
+     - moderate
+     - Hold and clock buffers are counted by name, and the spares' leakage and area are
+       given apart.
+     - ``scripts/check_hold_buffers.py`` on both routed layouts; run record of release 1.3
+   * - S8
+     - A spare flop wired to the nearest leaf may get a scan link or path between two
+       clock nets that needs hold delay, which a metal-only change cannot add.
+     - moderate
+     - The change picks the leaf net of the flops it joins and a chain link within it.
+     - Plan text. Not covered: no trial change was made
+   * - S9
+     - The check failed on neither a far cell, a missing kind, a foreign tie nor an unfixed
+       spare, and its halo was not the one the plan used.
+     - moderate
+     - The check fails on each, with the 2 um halo of the spare step.
+     - Cases ``spares_far_cell``, ``spares_no_nand2``, ``spares_swapped_or2``,
+       ``spares_cross_tie``, ``spares_placed``, ``spares_in_halo``, ``spares_in_access``
+   * - S10
+     - Equivalence, gate simulation and LVS were not said to handle registers that the RTL
+       lacks and outputs on no net.
+     - moderate
+     - The spares drive no port or register. Each check runs on the layouts with spares.
+     - Sign-off ``equiv``, ``gatesim`` and ``lvs`` of both layouts; ``make equiv``
+   * - S11
+     - Spares placed in one orientation would swap VDD and VSS on every other row.
+     - minor
+     - Each spare takes its row's orientation and site grid.
+     - ``check_placement`` in the placement stage; sign-off ``lvs``
+   * - S12
+     - The derivation of the mix did not add up (67 cells of decode and hold, not 40).
+     - minor
+     - The derivation is corrected and scaled by 14/315.
+     - Plan text

@@ -458,6 +458,123 @@ repaired there. In release 1.0 the scan links took 3,452 of the final revision's
 hold buffers; in release 1.1, 199 chains of hold buffers end at an SI pin (layouts of
 ed6820b).
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a late logic change can be made in the
+metal layers alone. Each cluster holds a small mix of gates and flops with their inputs on
+two tie cells of its own and their outputs on no net, so that the spares have no function
+until a change wires them in.
+
+The mix follows what the ERROR_INPUTS change of release 1.2 added ("ERROR_INPUTS: the ECO
+of release 1.2", Logic added). Of its 315 cells in the base revision, 64 were flops, 64
+NOR2, 32 AOI21, 32 AO21 and 32 OR2 gates and 24 BUFx4, and the other 67 were decode gates
+and hold buffers. The total comes from the cluster count: about 1% of the 93,000 routed
+cells over 60 clusters is 16 cells a cluster, two of them tie cells. Scaled by 14/315, the
+change gives 2.8 flops, 2.8 NOR2, 1.4 each of AOI21, AO21 and OR2, 1.1 BUFx4 and 3.0 decode
+gates and hold buffers. Rounded, with a NAND2, an OAI21 and an inverter for the decode and
+polarity that any small change needs, a cluster holds:
+
+==============  =====  ==============  ======================================
+Cell            Count  Inputs tied to  Use in a change
+==============  =====  ==============  ======================================
+SDFHx1          3      low             register bit
+NOR2x1          2      low             set and clear terms, reset gating
+NAND2x1         1      high            decode
+AOI21x1         2      high            set-or-hold with reset
+OAI21x1         1      high            complement of the above
+AO21x1          1      high            clear or write terms
+OR2x2           1      low             merge into read data
+INVx2           1      low             polarity
+BUFx4           1      low             long wires, fanout
+BUFx2           1      low             hold delay
+TIEHIx1         1                      constant 1 for the cluster
+TIELOx1         1                      constant 0 for the cluster
+==============  =====  ==============  ======================================
+
+That is 16 cells and 2.20 um2 a cluster, all LVT. The flow places 60 clusters, so the
+layout holds 960 spare cells of 132.1 um2: 1.0% of the routed cells and 0.51% of the core,
+which takes the final revision's utilization at the floorplan from 57.7% to 58.2% and the
+base revision's from 54.1% to 54.6%.
+
+A cluster centre must lie within 20 um (Manhattan, from cell centre to cluster centre) of
+every placed standard cell. The flow computes the centres from the floorplan alone, so that
+both revisions get the same clusters. It samples the rows that the SRAMs, a halo of 2 um
+round each SRAM, the keep-out and its access patch leave free, one point a micron on every
+fourth row. It starts from a staggered grid of 17 um pitch, whose points cover the plane
+within 17 um: its points lie at (x0 + 8.5 + 17i, y0 + 8.5 + 17j) um for i + j even, from the
+core's south-west corner (x0, y0). Each point moves to the nearest free sample within
+8.5 um, or is dropped, which leaves 50 grid points. It then
+adds a cluster at the free sample farthest from every centre until none is farther than
+18.5 um, which adds 10 clusters in the SRAM channels, the intake strip and beside the
+keep-out. The 1.5 um left to the 20 um target covers the cluster's own extent (4 um wide,
+up to 3 rows) and the legalization of the logic round it.
+
+The spare step runs in the global placement stage, after the scan stitch, so the
+stitcher never sees the spare flops. It places each cluster's cells on free sites of the
+rows nearest its centre, within 2 um of it on either side and never on a tap cell, and
+fixes them. Detailed placement then legalizes the logic round them. The cells are named
+``spare_cNN_KIND_K`` (cluster NN from the south-west, ``tiehi`` and ``tielo`` for the
+ties), the tie nets ``spare_cNN_one`` and ``spare_cNN_zero``, and the cells and tie nets
+are set dont-touch, so that the design repair, the hold repair and the clock tree builder
+neither use, resize nor move them. The clock-tree stage's chain order and its removal of
+buffers without loads pass over every cell whose name starts with ``spare_``. ``build/REV/reports/spares.txt``
+gives each cluster's centre and cell count.
+
+A spare flop has its clock, data, scan input and scan enable on its cluster's low tie, and
+sits on no chain now. A flop on a chain would need the clock now, as a load on a leaf of
+the tree, and would shift a constant in every test pattern. The chains therefore keep the
+lengths given in the section Scan.
+
+Using the spares
+^^^^^^^^^^^^^^^^
+
+A metal-only change keeps every base layer, which in ASAP7 means the wells, diffusion,
+gates, the local interconnect and contacts up to V0. It also keeps the whole layout of every
+cell, whatever its layer (the scan flop's D, SE and SI pins are M2 shapes with V1 cuts inside
+the cell), the power grid (the M1 and M2 rails and the M5 to M7 straps), the pins, the
+keep-out and the access patch. It may change the routed signal and clock wires on M2 to M7
+and the vias V1 to V6 outside the cells. The router never wires a signal on M1, since the
+signal layers are M2 to M7, so no routed M1 of a tie net stands in the way.
+
+A new net reaches a spare at the pin's own shapes: by a V1 onto an M1 pin, or on M2 at the
+M2 shape of a flop's D, SE or SI pin. The change first removes the routed wire and via that
+join that pin to its tie net, then routes the new net on M2 to M7 from its driver to the
+pin. A spare output gets a V1 and M2 wire to its new loads, and each load's old connection
+is cut in the routed wiring. A spare flop that comes into use needs three more connections:
+
+- Clock: its clock pin is cut from the tie and wired to a leaf net of the free-running
+  tree, the net of a leaf buffer that no clock gate drives, as release 1.2 did. The change
+  picks the leaf net first, that of the flops which feed the spare or which it feeds where it
+  can, because a path or scan link between two clock nets carries their skew and may need
+  hold delay, and a metal-only change has only the cluster's BUFx2 and BUFx4 to give it. The
+  clock pin takes 0.46 fF and the wire about 0.17 fF a micron, so the leaf's slew and skew
+  and hold at FF are timed again at sign-off.
+- Reset: ASAP7 scan flops have no reset pin, and every flop of the design takes the
+  synchronized reset in its data logic. A spare NOR2 or AOI21 of the same cluster gates the
+  data with the nearest net of the reset buffer tree.
+- Scan: its scan input and enable are cut from the tie. The scan enable comes from the
+  nearest net of the scan enable tree, and the flop goes into a chain link between two flops
+  of its own leaf net: the previous flop's QN drives its scan input and its QN drives the
+  next flop's. Chains may differ by at most 2 flops, so a change that uses more than two
+  flops spreads them over the chains, as release 1.2 put four flops into each of the 16.
+
+The floorplan check counts the clusters against the 60 of this plan and the kinds in each
+against the mix, measures the worst distance from a placed cell (taps and fill aside) to a
+cluster centre, and fails on a missing or extra cluster or kind, a distance over 20 um, a
+floating spare input or one on another cluster's tie, a spare output on a net, a spare that
+is not fixed, or a spare inside an SRAM's 2 um halo, the keep-out or the access patch. The
+flow's own halo round an SRAM is 1.0 um across and 1.08 um up and down for rows and taps,
+so the spares keep 1 um more.
+
+The low tie of a cluster drives 21 inputs and the high tie 14. Neither the ASAP7 Liberty nor
+the constraints limit fanout, and the tie nets carry no timing. The spare flops have a
+constant clock, so the timer disables their checks. The hold and clock buffer counts find
+their cells by name (``hold*`` and ``clkbuf*``), so no spare is counted among them, and the
+spares, all LVT, count as cells in the SLVT share. Equivalence compares the netlist with
+the RTL at the ports and the registers that both hold, and the spares drive no port or
+register. Their leakage and area are given apart from the logic's in the run records.
+
 RTL freeze
 ----------
 
@@ -471,3 +588,10 @@ At 58% the core holds 15,048.6 um2 of cells and macros, 67.7 um2 more than the f
 netlist. A later change that adds more would widen the die by a step of 0.432 um, so the die
 is then kept and the utilization rises instead. Every later RTL change needs a reason from
 a report, a review or a failing test, and its run record names it.
+
+The one change after the freeze is the ERROR_INPUTS register of release 1.2 (0x0034,
+"Jiaxing-SCH interface", Registers), which release 1.2 made as an ECO on the routed layouts
+of release 1.1 and release 1.3 takes into the RTL itself. Its function is that of release
+1.2, and no other RTL changes. Synthesis of the changed RTL gives 80,957 cells in the base
+revision and 87,350 in the final, against 80,891 and 87,222 at the freeze (the
+same synthesis of the RTL of release 1.1).
