@@ -86,7 +86,7 @@ endef
 $(eval $(call stage_rules,1_floorplan,$(BUILD)/%/synth.v $(OUTLINE)))
 $(eval $(call stage_rules,2_power,$(BUILD)/%/1_floorplan.odb))
 $(eval $(call stage_rules,3_scan,$(BUILD)/%/2_power.odb))
-$(eval $(call stage_rules,4_global_place,$(BUILD)/%/3_scan.odb))
+$(eval $(call stage_rules,4_global_place,$(BUILD)/%/3_scan.odb flow/spares.tcl))
 $(eval $(call stage_rules,5_place,$(BUILD)/%/4_global_place.odb))
 
 # Clock tree, routing and fill, each stage timed at the slow and fast corners

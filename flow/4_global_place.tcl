@@ -157,4 +157,7 @@ global_connect
 set lengths [lmap order $chains { llength $order }]
 puts "flow: stitched $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
+# Add the spare cells
+source $::env(FLOW_DIR)/spares.tcl
+
 save_stage 4_global_place

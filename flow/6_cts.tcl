@@ -164,7 +164,7 @@ proc order_scan_chains {block chain_count record} {
   # The chains as placement stitched them: each flop's SI comes from the QN of the one before
   set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lappend flops $inst
   }
   # Keep the reset synchronizer's two stages next to each other, first stage first,
@@ -343,7 +343,7 @@ proc order_scan_chains {block chain_count record} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
