@@ -33,6 +33,43 @@ CHANNEL_MIN = 1.0
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 4
 
+# Spare cells
+# count from the floorplan's spare grid
+SPARE_CLUSTERS = 60
+SPARE_DISTANCE = 20.0
+SPARE_SRAM_HALO = 2.0
+
+# Planned cells of every cluster
+SPARE_MIX = {
+    'SDFHx1_ASAP7_75t_L': 3,
+    'NAND2x1_ASAP7_75t_L': 1,
+    'NOR2x1_ASAP7_75t_L': 2,
+    'AOI21x1_ASAP7_75t_L': 2,
+    'OAI21x1_ASAP7_75t_L': 1,
+    'AO21x1_ASAP7_75t_L': 1,
+    'OR2x2_ASAP7_75t_L': 1,
+    'INVx2_ASAP7_75t_L': 1,
+    'BUFx4_ASAP7_75t_L': 1,
+    'BUFx2_ASAP7_75t_L': 1,
+    'TIEHIx1_ASAP7_75t_L': 1,
+    'TIELOx1_ASAP7_75t_L': 1,
+}
+
+# Kinds that every cluster must hold at least once, by master prefix
+SPARE_MINIMUM = (
+    ('scan flop', ('SDFH',)),
+    ('NAND2', ('NAND2',)),
+    ('NOR2', ('NOR2',)),
+    ('AOI21 or OAI21', ('AOI21', 'OAI21')),
+    ('inverter', ('INV',)),
+    ('BUFx4 or stronger', ('BUFx4', 'BUFx5', 'BUFx6', 'BUFx8', 'BUFx10', 'BUFx12', 'BUFx16', 'BUFx24')),
+    ('tie high', ('TIEHI',)),
+    ('tie low', ('TIELO',)),
+)
+
+# Cells that need no spare nearby, by master prefix
+SPARE_UNMEASURED = ('TAPCELL', 'FILLER', 'FILLERxp5', 'DECAP')
+
 # Edge of each port, by exact name or by prefix
 EDGE_NAMES = {'clk': 'north', 'rst_n': 'north', 'eg_stop': 'east'}
 EDGE_PREFIXES = (('in_', 'west'), ('gnt_', 'south'), ('xbar_', 'east'), ('ahb_', 'north'), ('scan_', 'north'))
@@ -49,7 +86,9 @@ DEFAULT_LEFS = ('asap7_tech_1x_201209.lef', 'asap7sc7p5t_28_L_1x_220121a.lef',
 CHECKS = ('aspect', 'utilization', 'keepout-blockage', 'keepout-routing-blockage', 'keepout-cells',
           'keepout-rows', 'keepout-wires', 'access-blockage', 'access-wires', 'pin-edges', 'pin-order', 'macro-count', 'macro-orientation',
           'macro-channel', 'macro-keepout', 'macro-grid', 'layers-signal', 'layers-supply',
-          'scan-chains', 'scan-balance', 'scan-coverage', 'scan-enable')
+          'scan-chains', 'scan-balance', 'scan-coverage', 'scan-enable',
+          'spare-clusters', 'spare-mix', 'spare-distance', 'spare-inputs', 'spare-outputs', 'spare-blocked',
+          'spare-fixed')
 
 failures = []
 
@@ -99,6 +138,7 @@ def parse_arguments():
                         help='limits file with the top routing layers')
     parser.add_argument('--macros', type=int, default=MACRO_COUNT, help='expected number of SRAMs')
     parser.add_argument('--chains', type=int, default=CHAIN_COUNT, help='expected number of scan chains')
+    parser.add_argument('--spare-clusters', type=int, default=SPARE_CLUSTERS, help='expected number of spare clusters')
     parser.add_argument('--only', help='comma-separated checks to run')
     parser.add_argument('--skip', help='comma-separated checks to leave out')
     return parser.parse_args()
@@ -876,12 +916,17 @@ def check_scan_balance(ctx):
 def check_scan_coverage(ctx):
     chains, _, _ = trace_chains(ctx)
     design = ctx['design']
-    flops = {name for name, c in design.components.items() if FLOP.match(c.master)}
+
+    # Leave out the spare flops, whose scan pins are tied off until a metal-only change uses them
+    flops = {name for name, c in design.components.items() if FLOP.match(c.master) and not is_spare(name)}
+    spare_flops = sum(1 for name, c in design.components.items() if FLOP.match(c.master) and is_spare(name))
     latches = [name for name, c in design.components.items() if LATCH.match(c.master)]
     counts = Counter(name for flops_on_chain in chains.values() for name in flops_on_chain)
     missing = sorted(flops - set(counts))
     twice = [name for name, n in counts.items() if n > 1]
     text = f'{len(flops) - len(missing)} of {len(flops)} flops on a chain'
+    if spare_flops:
+        text += f', {spare_flops} spare flops left out'
     if missing:
         text += f'; missing {examples(missing)}'
     if twice:
@@ -894,7 +939,7 @@ def check_scan_coverage(ctx):
 def check_scan_enable(ctx):
     design = ctx['design']
     _, _, netlist = trace_chains(ctx)
-    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master)}
+    scan_flops = {name for name, c in design.components.items() if SCAN_FLOP.match(c.master) and not is_spare(name)}
     port = design.pins.get('scan_en')
     if port is None or port.net is None:
         report('scan-enable', False, 'scan_en has no net')
@@ -909,6 +954,313 @@ def check_scan_enable(ctx):
     if missing:
         text += f'; not reached {examples(missing)}'
     report('scan-enable', not missing and not inverted and len(scan_flops) > 0, text)
+
+
+# Spare cells
+
+SPARE_NAME = re.compile(r'spare_c(\d\d)_(tiehi|tielo|\w+_\d+)')
+TIES = {'tiehi': ('TIEHI', 'one'), 'tielo': ('TIELO', 'zero')}
+
+
+def is_spare(name):
+    return lefdef.unescape(name).startswith('spare_')
+
+
+def is_tie(master):
+    return master.startswith(('TIEHI', 'TIELO'))
+
+
+def signal_pins(macro, direction):
+    return [name for name, pin in macro.pins.items()
+            if pin.direction == direction and pin.use not in ('POWER', 'GROUND')]
+
+
+def component_centre(component, lef, units):
+    box = component_box(component, lef, units)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+class Spares:
+    """Spare clusters by number, the nets on their pins and the distance of the other cells to them."""
+
+    def __init__(self, ctx):
+        design = ctx['design']
+        lef = ctx['lef']
+        units = ctx['units']
+
+        # Group the spares by cluster number
+        self.clusters = defaultdict(list)
+        self.kind_of = {}
+        self.malformed = []
+        for name, component in design.components.items():
+            if not is_spare(name):
+                continue
+            match = SPARE_NAME.fullmatch(lefdef.unescape(name))
+            if match is None:
+                self.malformed.append(name)
+                continue
+            self.clusters[match.group(1)].append(component)
+            self.kind_of[name] = match.group(2) if match.group(2) in TIES else 'cell'
+        self.clusters = dict(sorted(self.clusters.items()))
+        self.cells = [c for cells in self.clusters.values() for c in cells]
+        self.cluster_of = {c.name: number for number, cells in self.clusters.items() for c in cells}
+        self.area = sum(lef.macros[c.master].width * lef.macros[c.master].height for c in self.cells)
+
+        # Map the spare pins to their nets
+        self.net_of = {}
+        for net, pins in design.nets.items():
+            for component, pin in pins:
+                if component in self.cluster_of:
+                    self.net_of[(component, pin)] = net
+
+        # Find the centres from the placed cells
+        self.centres = {}
+        for number, cells in self.clusters.items():
+            points = [component_centre(c, lef, units) for c in cells if c.x is not None]
+            if points:
+                self.centres[number] = (sum(p[0] for p in points) / len(points),
+                                        sum(p[1] for p in points) / len(points))
+
+        # Measure every other placed standard cell to its nearest centre
+        self.measured = 0
+        self.worst = None
+        self.far = []
+        centres = list(self.centres.items())
+        for component in design.components.values():
+            if component.x is None or is_spare(component.name) or not centres:
+                continue
+            macro = lef.macros[component.master]
+            if not macro.cls.startswith('CORE') or component.master.startswith(SPARE_UNMEASURED):
+                continue
+            x, y = component_centre(component, lef, units)
+            distance, number = min((abs(x - cx) + abs(y - cy), n) for n, (cx, cy) in centres)
+            self.measured += 1
+            if self.worst is None or distance > self.worst[0]:
+                self.worst = (distance, component.name, number)
+            if distance > SPARE_DISTANCE * units:
+                self.far.append((distance, component.name))
+
+        sizes = sorted({len(cells) for cells in self.clusters.values()})
+        if not sizes:
+            print('floorplan: spares: the DEF holds no spare cells')
+            return
+        size_text = str(sizes[0]) if len(sizes) == 1 else f'{sizes[0]} to {sizes[-1]}'
+        worst_text = (f'worst distance {um(self.worst[0], units):.2f} um ({lefdef.unescape(self.worst[1])})'
+                      if self.worst else 'no distance measured')
+        print(f'floorplan: spares: {len(self.clusters)} clusters of {size_text} cells, {len(self.cells)} spare cells '
+              f'of {self.area:.2f} um2 in all, {worst_text}')
+
+
+def spare_cells(ctx):
+    if 'spares' not in ctx:
+        ctx['spares'] = Spares(ctx)
+    return ctx['spares']
+
+
+def no_spares(name, spares):
+    if spares.cells:
+        return False
+    report(name, False, 'the DEF holds no spare cells')
+    return True
+
+
+def short(master):
+    return master.removesuffix('_ASAP7_75t_L')
+
+
+def drivers_of(ctx, net):
+    design = ctx['design']
+    lef = ctx['lef']
+    found = []
+    for component, pin in design.nets.get(net, ()):
+        if component == 'PIN':
+            port = design.pins.get(pin)
+            if port is not None and port.direction == 'INPUT':
+                found.append(('PIN', pin))
+        elif component in design.components:
+            macro_pin = lef.macros[design.components[component].master].pins.get(pin)
+            if macro_pin is not None and macro_pin.direction == 'OUTPUT':
+                found.append((component, pin))
+    return found
+
+
+def check_spare_clusters(ctx):
+    spares = spare_cells(ctx)
+    expected = ctx['args'].spare_clusters
+    numbers = [int(n) for n in spares.clusters]
+    missing = [f'c{n:02d}' for n in range(expected) if n not in numbers]
+    beyond = [f'c{n:02d}' for n in numbers if n >= expected]
+    text = f'{len(numbers)} clusters'
+    if numbers:
+        text += f' (c{numbers[0]:02d} to c{numbers[-1]:02d})'
+    text += f', expected {expected} numbered from c00'
+    if expected == 0:
+        text += '; the expected count is not set'
+    if not numbers:
+        text += '; the DEF holds no spare cells'
+    if missing:
+        text += f'; missing {examples(missing)}'
+    if beyond:
+        text += f'; beyond the count {examples(beyond)}'
+    if spares.malformed:
+        text += f'; {len(spares.malformed)} not named spare_cNN_<cell>_<k> ({examples(spares.malformed)})'
+    report('spare-clusters', bool(numbers) and not missing and not beyond and not spares.malformed, text)
+
+
+def check_spare_mix(ctx):
+    spares = spare_cells(ctx)
+    if no_spares('spare-mix', spares):
+        return
+    wrong = []
+    for number, cells in spares.clusters.items():
+        masters = Counter(c.master for c in cells)
+        kinds = sorted(set(SPARE_MIX) | set(masters))
+        faults = [f'{masters[m]} {short(m)} for {SPARE_MIX.get(m, 0)}' for m in kinds
+                  if masters[m] != SPARE_MIX.get(m, 0)]
+        faults += [f'no {label}' for label, prefixes in SPARE_MINIMUM
+                   if not any(m.startswith(prefixes) for m in masters)]
+        for c in cells:
+            kind = spares.kind_of[c.name]
+            if kind in TIES and not c.master.startswith(TIES[kind][0]):
+                faults.append(f'{kind} is a {short(c.master)}')
+            elif kind not in TIES and is_tie(c.master):
+                faults.append(f'tie cell {lefdef.unescape(c.name)} not named _tiehi or _tielo')
+        if faults:
+            wrong.append(f'c{number} ' + ', '.join(faults))
+    text = (f'{len(spares.clusters) - len(wrong)} of {len(spares.clusters)} clusters hold the planned '
+            f'{sum(SPARE_MIX.values())} cells of {len(SPARE_MIX)} kinds and the {len(SPARE_MINIMUM)} minimum kinds')
+    if wrong:
+        text += f'; {len(wrong)} wrong ({examples(wrong, 3)})'
+    report('spare-mix', not wrong, text)
+
+
+def check_spare_distance(ctx):
+    spares = spare_cells(ctx)
+    units = ctx['units']
+    if no_spares('spare-distance', spares):
+        return
+    if not spares.centres:
+        report('spare-distance', False, 'no spare cluster is placed')
+        return
+    if not spares.worst:
+        report('spare-distance', False, 'the DEF holds no placed standard cells besides the spares')
+        return
+    distance, name, number = spares.worst
+    text = (f'worst {um(distance, units):.2f} um from {lefdef.unescape(name)} to the centre of c{number}, '
+            f'over {spares.measured} standard cells, limit {SPARE_DISTANCE} um')
+    if spares.far:
+        farthest = [f'{n} {um(d, units):.1f} um' for d, n in sorted(spares.far, reverse=True)]
+        text += f'; {len(spares.far)} beyond, farthest {examples(farthest)}'
+    report('spare-distance', not spares.far, text)
+
+
+def check_spare_inputs(ctx):
+    spares = spare_cells(ctx)
+    lef = ctx['lef']
+    if no_spares('spare-inputs', spares):
+        return
+    checked = 0
+    wrong = []
+    for number, cells in spares.clusters.items():
+        ties = {c.name for c in cells if is_tie(c.master)}
+        for c in cells:
+            if is_tie(c.master):
+                continue
+            for pin in signal_pins(lef.macros[c.master], 'INPUT'):
+                checked += 1
+                net = spares.net_of.get((c.name, pin))
+                if net is None:
+                    wrong.append(f'{c.name} {pin} floating')
+                    continue
+                drivers = drivers_of(ctx, net)
+                if len(drivers) != 1 or drivers[0][0] not in ties:
+                    driven = ' and '.join(f'{d[0]} {d[1]}' for d in drivers) or 'nothing'
+                    wrong.append(f'{c.name} {pin} on {net} driven by {driven}')
+    report('spare-inputs', not wrong and checked > 0,
+           f'{checked - len(wrong)} of {checked} spare inputs driven by a tie cell of their own cluster'
+           + (f'; {len(wrong)} wrong ({examples(wrong, 3)})' if wrong else ''))
+
+
+def check_spare_outputs(ctx):
+    spares = spare_cells(ctx)
+    design = ctx['design']
+    lef = ctx['lef']
+    if no_spares('spare-outputs', spares):
+        return
+    wrong = []
+    outputs = tie_nets = 0
+    on_nets = 0
+    bad_ties = set()
+    for number, cells in spares.clusters.items():
+        for c in cells:
+            for pin in signal_pins(lef.macros[c.master], 'OUTPUT'):
+                net = spares.net_of.get((c.name, pin))
+                if not is_tie(c.master):
+                    outputs += 1
+                    if net is not None:
+                        on_nets += 1
+                        wrong.append(f'{c.name} {pin} on {net}')
+                    continue
+                if net is None:
+                    continue
+                tie_nets += 1
+                expected = f'spare_c{number}_{TIES["tiehi" if c.master.startswith("TIEHI") else "tielo"][1]}'
+                if lefdef.unescape(net) != expected:
+                    bad_ties.add(net)
+                    wrong.append(f'{c.name} drives {net}, not {expected}')
+                for component, other in design.nets[net]:
+                    if (component, other) == (c.name, pin):
+                        continue
+                    load = design.components.get(component)
+                    if (spares.cluster_of.get(component) != number or is_tie(load.master)
+                            or other not in signal_pins(lef.macros[load.master], 'INPUT')):
+                        bad_ties.add(net)
+                        wrong.append(f'{net} reaches {component} {other}')
+    text = (f'{outputs - on_nets} of {outputs} logic spare outputs open, {tie_nets - len(bad_ties)} of {tie_nets} '
+            f'tie nets load only spare inputs of their own cluster')
+    if wrong:
+        text += f'; {len(wrong)} wrong ({examples(wrong, 3)})'
+    report('spare-outputs', not wrong and outputs > 0, text)
+
+
+def check_spare_blocked(ctx):
+    spares = spare_cells(ctx)
+    lef = ctx['lef']
+    units = ctx['units']
+    if no_spares('spare-blocked', spares):
+        return
+    halo = SPARE_SRAM_HALO * units
+    areas = [('the access patch', ctx['access']), ('the keep-out', ctx['keepout'])]
+    for c in macro_components(ctx):
+        if c.x is not None:
+            box = component_box(c, lef, units)
+            areas.append((f'the halo of {c.name}', (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)))
+    inside = []
+    unplaced = []
+    for c in spares.cells:
+        if c.x is None:
+            unplaced.append(c.name)
+            continue
+        box = component_box(c, lef, units)
+        hit = next((label for label, area in areas if lefdef.overlaps(box, area)), None)
+        if hit:
+            inside.append(f'{c.name} in {hit}')
+    text = (f'{len(inside)} of {len(spares.cells)} spare cells overlap an SRAM with its {SPARE_SRAM_HALO} um halo, '
+            f'the keep-out or its access patch')
+    if inside:
+        text += f' ({examples(inside, 3)})'
+    if unplaced:
+        text += f'; {len(unplaced)} not placed ({examples(unplaced)})'
+    report('spare-blocked', not inside and not unplaced, text)
+
+
+def check_spare_fixed(ctx):
+    spares = spare_cells(ctx)
+    if no_spares('spare-fixed', spares):
+        return
+    loose = [f'{c.name} {c.status}' for c in spares.cells if c.status != 'FIXED']
+    report('spare-fixed', not loose, f'{len(spares.cells) - len(loose)} of {len(spares.cells)} spare cells FIXED'
+           + (f'; {len(loose)} not ({examples(loose)})' if loose else ''))
 
 
 CHECK_FUNCTIONS = {
@@ -934,6 +1286,13 @@ CHECK_FUNCTIONS = {
     'scan-balance': check_scan_balance,
     'scan-coverage': check_scan_coverage,
     'scan-enable': check_scan_enable,
+    'spare-clusters': check_spare_clusters,
+    'spare-mix': check_spare_mix,
+    'spare-distance': check_spare_distance,
+    'spare-inputs': check_spare_inputs,
+    'spare-outputs': check_spare_outputs,
+    'spare-blocked': check_spare_blocked,
+    'spare-fixed': check_spare_fixed,
 }
 
 if __name__ == '__main__':

@@ -31,8 +31,13 @@ run_case() {
   fi
 }
 
+# The floorplan cases hold no spare cells, so the spare checks run on cases of their own
+spare_checks=spare-clusters,spare-mix,spare-distance,spare-inputs,spare-outputs,spare-blocked,spare-fixed
 floorplan() {
-  python3 "$scripts/check_floorplan.py" "$cases/$1" --rev "$2" --macros 14 --chains 2 --routed "${@:3}"
+  python3 "$scripts/check_floorplan.py" "$cases/$1" --rev "$2" --macros 14 --chains 2 --routed --skip "$spare_checks" "${@:3}"
+}
+spares() {
+  python3 "$scripts/check_floorplan.py" "$1" --rev base --macros 14 --chains 2 --routed --spare-clusters 3 "${@:2}"
 }
 
 # Hold buffers of a routed layout, from generated DEFs
@@ -72,6 +77,26 @@ run_case floorplan_scan_unbalanced 1 "scan-balance" floorplan floorplan_scan_unb
 run_case floorplan_scan_enable 1 "scan-enable" floorplan floorplan_scan_enable.def base
 run_case floorplan_truncated 2 "read" floorplan floorplan_truncated.def base
 run_case floorplan_missing 2 "read" floorplan no_such_file.def base
+
+# Spare clusters, added to the good floorplan with one fault each
+for fault in none no-cluster no-nand2 swapped-or2 far-cell floating-input cross-tie output-on-net in-halo \
+    in-access placed; do
+  python3 "$cases/add_spares.py" "$cases/floorplan_good.def" "$logs/spares_$fault.def" "$fault"
+done
+run_case spares_good 0 "" spares "$logs/spares_none.def"
+run_case spares_absent 1 "${spare_checks//,/ }" spares "$cases/floorplan_good.def" --only "$spare_checks"
+run_case spares_count 1 "spare-clusters" spares "$logs/spares_none.def" --spare-clusters 4
+run_case spares_count_unset 1 "spare-clusters" spares "$logs/spares_none.def" --spare-clusters 0
+run_case spares_no_cluster 1 "spare-clusters" spares "$logs/spares_no-cluster.def"
+run_case spares_no_nand2 1 "spare-mix" spares "$logs/spares_no-nand2.def"
+run_case spares_swapped_or2 1 "spare-mix" spares "$logs/spares_swapped-or2.def"
+run_case spares_far_cell 1 "spare-distance" spares "$logs/spares_far-cell.def"
+run_case spares_floating_input 1 "spare-inputs" spares "$logs/spares_floating-input.def"
+run_case spares_cross_tie 1 "spare-inputs spare-outputs" spares "$logs/spares_cross-tie.def"
+run_case spares_output_on_net 1 "spare-outputs" spares "$logs/spares_output-on-net.def"
+run_case spares_in_halo 1 "spare-blocked" spares "$logs/spares_in-halo.def"
+run_case spares_in_access 1 "keepout-cells spare-blocked" spares "$logs/spares_in-access.def"
+run_case spares_placed 1 "spare-fixed" spares "$logs/spares_placed.def"
 
 # SLVT share
 run_case vt_good_netlist 0 "" python3 "$scripts/check_vt_mix.py" "$cases/vt_good.v"
