@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 from collections import defaultdict
@@ -41,6 +42,12 @@ DIE = '#404040'
 # Cells that a later layout added over a start layout: flops, hold buffers and the rest
 ADDED = {'flop': '#e41a1c', 'hold': '#ff7f00', 'logic': '#1a9850'}
 ADDED_SIZE = 1.2
+
+# Spare cell clusters, and the 20 um (Manhattan) reach round each centre
+SPARE = re.compile(r'^spare_c(\d+)_')
+SPARE_FILL = '#0050ff'
+SPARE_REACH = ('#7fb2ff', 20.0)
+SPARE_SIZE = 3.0
 
 
 class Picture:
@@ -112,6 +119,8 @@ def main():
     parser.add_argument('--lef', action='append', help='LEF files, by default the ASAP7 ones')
     parser.add_argument('--added', metavar='START_DEF',
                         help='mark the cells that the DEF has and this start layout has not')
+    parser.add_argument('--spares', action='store_true',
+                        help='mark each spare cell cluster and the reach round its centre')
     args = parser.parse_args()
 
     if not args.lef and 'FLOW_HOME' not in os.environ:
@@ -188,6 +197,31 @@ def main():
             picture.rect((x - half, y - half, x + half, y + half), ADDED[kind])
             counts[kind] += 1
         print('Added cells: ' + ', '.join(f'{count} {kind}' for kind, count in sorted(counts.items())))
+
+    # Spare clusters at the mean of their cells' centres
+    if args.spares:
+        clusters = defaultdict(list)
+        for name, component in design.components.items():
+            match = SPARE.match(name)
+            master = lef.macros.get(component.master)
+            if match and master is not None and component.x is not None:
+                clusters[match.group(1)].append((component.x / scale + master.width / 2,
+                                                 component.y / scale + master.height / 2))
+        if not clusters:
+            raise SystemExit(f'floorplan_picture: no spare cells in {args.def_file}')
+        reach_colour, reach = SPARE_REACH
+        for cells in clusters.values():
+            x = sum(c[0] for c in cells) / len(cells)
+            y = sum(c[1] for c in cells) / len(cells)
+            corners = [(x - reach, y), (x, y + reach), (x + reach, y), (x, y - reach)]
+            for start, end in zip(corners, corners[1:] + corners[:1]):
+                picture.line(start, end, reach_colour, 0.5)
+        for cells in clusters.values():
+            x = sum(c[0] for c in cells) / len(cells)
+            y = sum(c[1] for c in cells) / len(cells)
+            half = SPARE_SIZE / 2
+            picture.rect((x - half, y - half, x + half, y + half), SPARE_FILL)
+        print(f'{len(clusters)} spare clusters, {sum(len(c) for c in clusters.values())} spare cells')
 
     # Die outline
     picture.rect(die, 'none', DIE, 1)
