@@ -6,7 +6,12 @@ proc report_stage {stage} {
   global report_dir rev corners
   set block [ord::get_db_block]
 
-  # Worst paths
+  # Hold the scan enable low, as the functional mode does at sign-off.
+  # The stages leave it free, so that the repairs see the scan paths. Its own paths would then be
+  # timed at the functional period, which no sign-off mode does, and read as the worst setup ends.
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Worst paths of the functional mode
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/${stage}_setup.txt
   report_checks -path_delay max -group_path_count 50 -format end -digits 1 > $report_dir/${stage}_setup_ends.txt
@@ -14,6 +19,29 @@ proc report_stage {stage} {
     -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/${stage}_hold.txt
   report_checks -path_delay min -group_path_count 50 -format end -digits 1 > $report_dir/${stage}_hold_ends.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+
+  # Note the functional slack
+  set setup_worst [sta::worst_slack -max]
+  set setup_total [sta::total_negative_slack -max]
+  set hold_worst [sta::worst_slack -min]
+  set hold_total [sta::total_negative_slack -min]
+  set slack {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    dict set slack $corner setup [sta::worst_slack_scene $scene max]
+    dict set slack $corner hold [sta::worst_slack_scene $scene min]
+  }
+
+  # Time hold again with the scan enable free, as in scan shift, and keep the worse of the two modes
+  unset_case_analysis [get_ports scan_en]
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} -digits 1 > $report_dir/${stage}_hold_shift.txt
+  set hold_worst [expr {min($hold_worst, [sta::worst_slack -min])}]
+  set hold_total [expr {min($hold_total, [sta::total_negative_slack -min])}]
+  foreach corner $corners {
+    set shift_hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+    dict set slack $corner hold [expr {min([dict get $slack $corner hold], $shift_hold)}]
+  }
 
   # Count cells, the SLVT share and the cell area, without taps and fill
   set cells 0
@@ -35,22 +63,21 @@ proc report_stage {stage} {
   # Write the summary
   set summary [open $report_dir/${stage}_summary.txt w]
   puts $summary "revision $rev"
-  puts $summary "setup_wns_ps [format %.1f [expr {min(0, [sta::worst_slack -max])}]]"
-  puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
-  puts $summary "hold_wns_ps [format %.1f [expr {min(0, [sta::worst_slack -min])}]]"
-  puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+  puts $summary "setup_wns_ps [format %.1f [expr {min(0, $setup_worst)}]]"
+  puts $summary "setup_tns_ps [format %.1f $setup_total]"
+  puts $summary "hold_wns_ps [format %.1f [expr {min(0, $hold_worst)}]]"
+  puts $summary "hold_tns_ps [format %.1f $hold_total]"
   foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts $summary "setup_slack_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]]"
-    puts $summary "hold_slack_${corner}_ps [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]]"
+    puts $summary "setup_slack_${corner}_ps [format %.1f [expr {1e12 * [dict get $slack $corner setup]}]]"
+    puts $summary "hold_slack_${corner}_ps [format %.1f [expr {1e12 * [dict get $slack $corner hold]}]]"
   }
   puts $summary "cells $cells"
   puts $summary "cell_area_um2 [format %.1f $area]"
   puts $summary "slvt_share_pct [format %.1f $slvt_share]"
   puts $summary "scan_en_port_loads $scan_enable_loads"
   close $summary
-  puts "flow: $stage: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack -min]] ps, [format %.1f $slvt_share]% SLVT of $cells cells, [format %.1f $area] um2"
+  puts "flow: $stage: setup WNS [format %.1f $setup_worst] ps, TNS [format %.1f $setup_total] ps,\
+    hold WNS [format %.1f $hold_worst] ps, [format %.1f $slvt_share]% SLVT of $cells cells, [format %.1f $area] um2"
 
   if {$slvt_share > 32.0} {
     error "flow: the SLVT share is [format %.1f $slvt_share]%, over the specification's 32%"
