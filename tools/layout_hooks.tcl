@@ -8,3 +8,8 @@
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Time the inputs of a gate that carry one signal one by one, as sign-off's timer does.
+# laypnr's default times them as switching together, which read hold up to 10 ps and setup
+# up to 15 ps apart from sign-off on the same parasitics (runs/flow_signoff_correlation.rst).
+set_joint_inputs 0
