@@ -13,7 +13,7 @@ Hand-off views
 
 ``make views REV=base`` and ``make views REV=final`` build every view of a revision in
 ``build/REV/views/`` from the last layout stage, ``10_eco``, the repair of the routed
-layout on its own extraction. The views of release 1.2 come from its ECO on the routed
+layout on its own extraction. The views of release 1.2 came from its ECO on the routed
 layouts of release 1.1, and are built in a checkout of its commit, 1fc6748, with ``make
 eco-views REV=...`` into ``build/eco/REV/views/``. The cell is ``jiaxing_sch`` in both
 revisions and every release, with the same files:
@@ -230,7 +230,8 @@ only 340 ps outside the block.
 Scan
 ----
 
-Every flop is a scan flop. The SRAMs are not in scan.
+Every flop is a scan flop, except the spare flops, which sit on no chain (see Spare cells).
+The SRAMs are not in scan.
 
 ========  =======  ======  ===============  ===================================
 Revision  Release  Chains  Flops per chain  Shift of one load at 100 MHz
@@ -239,6 +240,8 @@ base      1.1      16      919              9.19 us
 final     1.1      16      1,007            10.07 us
 base      1.2      16      923              9.23 us
 final     1.2      16      1,011            10.11 us
+base      1.3      16      923              9.23 us
+final     1.3      16      1,011            10.11 us
 ========  =======  ======  ===============  ===================================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the two pins stand side by side on
@@ -246,77 +249,60 @@ the north edge. Every flop inverts the data as it passes, because ASAP7 scan flo
 a QN output, and the chain order and lengths of the routed block are listed in
 ``build/REV/reports/scan_chains_cts.txt``.
 
-The order changed in release 1.1, and a pattern set of release 1.0 does not fit it. The
-chains are still 16, of 919 flops each in the base revision and 1,007 in the final
-revision, in the same strips from west to east (chain 0 westmost). Within its strip a chain
-now passes through the flops of one clock net (one leaf of the clock tree, or one branch
-behind a clock gate) before it moves on to the next, the nets taken south through the
-west half of the strip and back north through the east half, by their centres. The two
-stages of the reset synchronizer stay next to each other in one chain, first stage first.
-The record lists every chain from its ``scan_in`` end; ``make scan-shift`` shifts every
-chain of the routed netlist against it. Shift at 100 MHz (10 ns) with ``scan_en`` high, and
-hold ``scan_en`` at 0 in functional operation, where capture runs at 851 ps.
+The chains stand in 16 strips of equal flop count from west to east (chain 0 westmost).
+Within its strip a chain passes through the flops of one clock net (one leaf of the clock
+tree, or one branch behind a clock gate) before it moves on to the next, the nets taken
+south through the west half of the strip and back north through the east half, by their
+centres. The two stages of the reset synchronizer stay next to each other in one chain,
+first stage first. The record lists every chain from its ``scan_in`` end; ``make
+scan-shift`` shifts every chain of the routed netlist against it. Shift at 100 MHz (10 ns)
+with ``scan_en`` high, and hold ``scan_en`` at 0 in functional operation, where capture
+runs at 851 ps.
 
-Release 1.2 adds 64 flops, the two of ERROR_INPUTS for each input, four to each chain, so
-a pattern set of release 1.1 does not fit it either. The ECO put each new flop into the
-chain link that it lengthens least, so the order of the 1.1 flops is kept and the new ones
-stand between them. In a build of 1fc6748 the ECO's record is
-``build/eco/REV/reports/scan_chains_eco.txt``.
-The tables give each new flop's place in its chain, counted from 1 at the ``scan_in``
-end, as ``scripts/eco_scan_table.py`` prints it from that record ("seen i" is
-``u_regs.error_seen[i]``, "inputs i" is ``u_regs.error_inputs[i]``).
-
-Base revision, release 1.2:
-
-=====  ======  ==================================================================
-Chain  Length  New flops: place from scan_in (register, input)
-=====  ======  ==================================================================
-0      923     504 (seen 31), 508 (seen 29), 510 (seen 28), 513 (seen 30)
-1      923     523 (seen 26), 525 (seen 24), 527 (seen 25), 591 (seen 16)
-2      923     231 (seen 20), 365 (seen 27), 613 (seen 23), 680 (seen 21)
-3      923     96 (seen 11), 148 (seen 15), 528 (seen 17), 857 (seen 4)
-4      923     235 (seen 12), 237 (seen 13), 241 (seen 14), 243 (inputs 14)
-5      923     691 (seen 9), 702 (seen 8), 761 (inputs 4), 861 (seen 0)
-6      923     91 (seen 7), 93 (seen 6), 100 (seen 5), 883 (seen 2)
-7      923     8 (seen 3), 10 (seen 1), 132 (seen 10), 231 (inputs 2)
-8      923     758 (inputs 3), 761 (inputs 8), 888 (inputs 0), 914 (inputs 9)
-9      923     22 (inputs 1), 26 (inputs 5), 910 (inputs 7), 922 (inputs 6)
-10     923     208 (inputs 10), 908 (inputs 11), 919 (inputs 13), 922 (inputs 12)
-11     923     22 (inputs 16), 28 (inputs 15), 88 (inputs 17), 302 (seen 18)
-12     923     4 (inputs 20), 7 (inputs 18), 315 (seen 19), 921 (inputs 19)
-13     923     16 (inputs 21), 18 (inputs 22), 143 (inputs 24), 146 (inputs 23)
-14     923     1 (inputs 26), 3 (inputs 27), 267 (seen 22), 874 (inputs 25)
-15     923     156 (inputs 29), 183 (inputs 30), 187 (inputs 31), 201 (inputs 28)
-=====  ======  ==================================================================
-
-Final revision, release 1.2:
-
-=====  ======  ===============================================================
-Chain  Length  New flops: place from scan_in (register, input)
-=====  ======  ===============================================================
-0      1,011   580 (seen 28), 582 (seen 30), 588 (seen 29), 590 (seen 31)
-1      1,011   560 (seen 26), 562 (seen 25), 564 (seen 24), 566 (seen 21)
-2      1,011   10 (inputs 27), 549 (seen 27), 634 (seen 23), 641 (seen 22)
-3      1,011   563 (seen 20), 663 (seen 17), 702 (seen 16), 844 (seen 19)
-4      1,011   233 (seen 8), 764 (seen 12), 852 (seen 9), 854 (seen 13)
-5      1,011   12 (seen 1), 19 (seen 0), 35 (seen 2), 153 (seen 4)
-6      1,011   129 (seen 6), 134 (seen 7), 942 (seen 3), 999 (seen 5)
-7      1,011   144 (seen 10), 148 (seen 11), 194 (seen 14), 196 (seen 15)
-8      1,011   233 (seen 18), 958 (inputs 3), 961 (inputs 8), 988 (inputs 17)
-9      1,011   78 (inputs 1), 89 (inputs 0), 104 (inputs 4), 995 (inputs 7)
-10     1,011   72 (inputs 5), 87 (inputs 9), 90 (inputs 12), 951 (inputs 10)
-11     1,011   24 (inputs 16), 46 (inputs 6), 58 (inputs 11), 921 (inputs 13)
-12     1,011   38 (inputs 15), 40 (inputs 2), 923 (inputs 14), 992 (inputs 18)
-13     1,011   1 (inputs 21), 46 (inputs 20), 48 (inputs 19), 993 (inputs 22)
-14     1,011   10 (inputs 25), 37 (inputs 26), 41 (inputs 24), 43 (inputs 23)
-15     1,011   1 (inputs 31), 10 (inputs 30), 18 (inputs 28), 20 (inputs 29)
-=====  ======  ===============================================================
+Each release has its own order, and a pattern set fits only the netlist it was made for.
+Release 1.3 is a new layout: its chains have the lengths of release 1.2, but the order of
+both revisions is new, and the ERROR_INPUTS flops stand where the placement put them. The
+1.2 netlist kept the order of 1.1 and put the 64 new flops between its flops, four to each
+chain; its record and the tables of the new flops' places are those of the integration
+notes at 1fc6748.
 
 In shift, ``scan_en`` opens every clock gate through its test enable and selects the scan
 input of every flop, so the functional inputs and ``rst_n`` do not disturb the chains.
 The shift constraints give every port 40% of the 10 ns period outside the block. In
 functional operation and in capture, ``scan_en`` is held at 0, and the functional
 constraints apply.
+
+Spare cells
+-----------
+
+From release 1.3 the layout carries 60 clusters of spare cells for later metal-only
+changes, placed over the free rows so that every placed cell lies within 20 um (Manhattan)
+of a cluster centre ("Jiaxing-SCH plan", Spare cells). The netlist holds them as 960 cells
+with no function: each input is tied to its cluster's TIEHIx1 or TIELOx1, and no output
+drives a net. You see them as:
+
+=======================  =============================================================
+Item                     Spare cells
+=======================  =============================================================
+Names                    ``spare_cNN_KIND_K`` (cluster NN from 00 to 59), ties
+                         ``spare_cNN_tiehi`` and ``spare_cNN_tielo``, tie nets
+                         ``spare_cNN_one`` and ``spare_cNN_zero``
+Cells                    16 a cluster: 3 SDFHx1, 2 NOR2x1, 2 AOI21x1, and one each of
+                         NAND2x1, OAI21x1, AO21x1, OR2x2, INVx2, BUFx4, BUFx2, TIEHIx1
+                         and TIELOx1, all LVT
+Area                     132.1 um2, 2.20 um2 a cluster
+Leakage at TT            1.23 uW, 20.5 nW a cluster, with the inputs at their ties
+Timing                   none: a spare drives no port or register, and the 180 spare
+                         flops have their clock on a tie, so the timing models have no
+                         arc through them
+Scan                     the spare flops sit on no chain
+=======================  =============================================================
+
+A tool that counts the netlist's registers finds 180 more than the RTL holds. They are the
+spare flops, which drive nothing. A chip-level equivalence check can leave them out as
+unobservable, and a chip-level LVS sees their outputs as pins on no net. A later change
+that wires spares in comes as a new GDS, netlist, parasitics and timing models of the same
+cell, with the same pins and abstract outline.
 
 Monitor keep-out
 ----------------
