@@ -50,16 +50,20 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold, on the extracted wires, each only where it misses its margin.
-# Setup is repaired to 25 ps, past the +23.5 ps of release 1.0's base revision, whose worst
-# routed end, 20 gates behind a clock gate, came to +21.3 ps before this repair.
+# Setup is repaired to 36 ps. The flow's worst setup at SS now reads within 1 ps of sign-off's
+# and its ends between registers about 8 ps below ("Flow timing against sign-off on the
+# routed base layout"), so 36 ps here aims at the +40.6 and +32.5 ps of release 1.1.
 # Hold is repaired to 7 ps, 2 ps past its 5 ps margin, since routing the new buffers took up
 # to 2 ps from their ends.
 # Hold at the port registers moves once the wires are extracted, since the port budgets count
 # from the register nearest the mean clock arrival, and that register changes with the wires.
 remove_fillers
 global_route -start_incremental
-if {[sta::worst_slack -max] < 25} {
-  repair_timing -setup -setup_margin 25
+set_case_analysis 0 [get_ports scan_en]
+set setup_worst [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
+if {$setup_worst < 36} {
+  repair_setup 36
 }
 if {[sta::worst_slack -min] < 5} {
   repair_hold 7

@@ -33,13 +33,24 @@ foreach inst [$block getInsts] {
 puts "flow: took [llength $sram_clock_pins] SRAM clock pins off the clock net"
 
 # Build the tree.
-# Aim at 35 ps at the register pins, well under the 60 ps limit at TT: with an aim of 50,
-# leaves whose wires run over an SRAM column reached 51 ps once routed.
+# Aim at 48 ps at the register pins, under the 60 ps limit at TT. An aim of 35 ps took 1,290 to
+# 1,330 buffers in the final revision, over the 1,181 of release 1.1, and 45 ps took 940 to
+# 1,190 (runs/clock_tree_spares.rst). The scan enable is held low, as in sign-off's functional
+# mode, so that the tree builder spends no skew on the scan enable's paths to the clock gates.
+# In the final revision the timing-driven builder split the leaves into clusters of 6 to 13
+# flops and took 1,355 buffers; built without looking at the data paths, it took 1,184.
+set cts_options {}
+if {$rev eq "final"} {
+  set cts_options -no_timing
+}
+set_case_analysis 0 [get_ports scan_en]
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 25 \
-  -max_slew 35
+  -max_slew 48 \
+  {*}$cts_options
+unset_case_analysis [get_ports scan_en]
 
 # Find the leaf buffers of the free-running tree, those not behind a clock gate
 set free_nets [list $clock_net]
@@ -375,7 +386,7 @@ estimate_parasitics -placement
 report_clock_latency
 
 # Repair setup, then hold at both corners to a margin of 5 ps
-repair_timing -setup
+repair_setup 0
 repair_hold 5
 detailed_placement
 check_placement

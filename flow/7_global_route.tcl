@@ -30,7 +30,7 @@ report_tns -max
 # either way. A margin of 25 here cost the final revision 11 ps at its port paths once routed.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 15
+repair_setup 15
 repair_hold 5
 detailed_placement
 check_placement

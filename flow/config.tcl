@@ -42,6 +42,15 @@ foreach corner $corners {
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
 }
+
+# Repair setup to a margin, in ps, with the scan enable held low.
+# Sign-off times setup with scan_en at 0, and in shift at 10 ns, so the scan enable's own
+# paths at the functional period are no target. Left free, they were the worst setup ends.
+proc repair_setup {margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $margin
+  unset_case_analysis [get_ports scan_en]
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

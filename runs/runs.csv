@@ -85,3 +85,21 @@ error_inputs,base,450bdd2+,25.8,0.0,7.7,,0,13035.0,run 11: critical nets held an
 error_inputs,base,450bdd2+,20.2,0.0,6.8,,0,13023.8,run 11: a BUFx2 on each write data input; sign-off setup +19.0 and hold +4.6 ps; not kept
 signoff,final,1fc6748,26.7,0.0,5.5,,0,14085.3,release run of 1.2 (make signoff RELEASE=1 in a clean clone): ECO configuration SIGNOFF PASS with --release (30 passed); DEFs identical to 450bdd2
 signoff,base,1fc6748,34.0,0.0,4.9,,0,13022.8,release run of 1.2 (make signoff RELEASE=1 in a clean clone): ECO configuration SIGNOFF PASS with --release (30 passed); DEFs identical to 450bdd2
+eco,base,c7c7fcb,28.7,0.0,7.2,,0,12952.5,release 1.3 RTL without spares; flow of 1.2; 2908 hold and 1177 clock buffers
+eco,final,c7c7fcb,29.3,0.0,7.1,,0,14159.2,release 1.3 RTL without spares; flow of 1.2
+eco,base,a767393+,32.5,0.0,7.1,,0,13094.2,54 spare clusters with the north-east unsampled; 2562 hold and 1349 clock buffers; sign-off slack +45.6 and hold +5.3 ps
+eco,final,a767393+,27.0,0.0,7.1,,0,14239.9,54 spare clusters with the north-east unsampled; 2961 hold and 1291 clock buffers
+eco,base,7462309,32.8,0.0,7.1,,0,13038.6,60 spare clusters; 2856 hold and 1147 clock buffers; whole sign-off: all layout checks pass (bench mid-edit)
+eco,final,7462309,22.7,0.0,7.2,,0,14276.2,60 spare clusters; 4083 hold and 1327 clock buffers
+eco,final,74a80da+,25.8,0.0,7.1,,0,14233.9,E1: gate inputs timed alone; 3348 hold and 1327 clock buffers; latency 303.9-318.8 ps
+eco,final,74a80da+,44.9,0.0,7.1,,0,14309.7,E2: E1 and tree aim 40 ps; 2606 hold and 1313 clock buffers; latency 281.5-291.8 ps
+eco,final,74a80da+,25.6,0.0,7.3,,0,14190.2,E5: E2 and skew limit 50 ps (32 ps gave the same); 3442 hold and 1160 clock buffers; latency 241.6-262.0 ps
+eco,final,74a80da+,25.2,0.0,7.1,,0,14223.3,E7: E2 and tree aim 45 ps; 2893 hold and 938 clock buffers; latency 320.3-333.3 ps
+eco,final,74a80da+,25.9,0.0,7.1,,0,14199.1,E10: E7 built without the data paths; 2872 hold and 975 clock buffers; latency 259.8-275.1 ps
+eco,base,74a80da+,26.6,0.0,7.1,,0,13155.7,E9: E2 on the base revision; 2574 hold and 1255 clock buffers; latency 308.9-318.3 ps
+eco,base,74a80da+,28.7,0.0,7.2,,0,13031.4,E12: E7 on the base revision; 2048 hold and 1008 clock buffers; latency 247.1-273.0 ps
+eco,base,74a80da+,33.6,0.0,7.2,,0,13153.1,E11: E10 on the base revision; 3892 hold and 765 clock buffers; latency 282.2-301.1 ps
+eco,base,bdc018c+,36.3,0.0,7.2,,0,12866.0,F1: aim 45 ps; scan_en held in the tree and setup repairs; setup repaired to 36 ps; 2011 hold and 1163 clock buffers; latency 282.4-295.9 ps
+eco,final,bdc018c+,27.6,0.0,7.1,,0,14123.7,F1: as base; 3048 hold and 1355 clock buffers; latency 263.0-276.3 ps
+eco,final,bdc018c+,34.3,0.0,7.1,,0,14037.4,F2: F1 and the final revision's tree built without the data paths; 2706 hold and 1184 clock buffers; latency 275.8-289.9 ps (skew limit 30 ps gave the same)
+eco,final,bdc018c+,31.2,0.0,7.1,,0,13909.0,F3: F2 and tree aim 48 ps; 1638 hold and 888 clock buffers; latency 252.1-268.0 ps

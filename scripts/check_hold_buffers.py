@@ -10,11 +10,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import lefdef  # noqa: E402
 
-# Release 1.1 bounds: half of the hold buffers in the release 1.0 layouts
-# (10,598 base and 12,566 final), rounded down
-BOUNDS = {'base': 5299, 'final': 6283}
+# Hold buffers (hold*): no more than in the release 1.2 layouts. Spare cells are named
+# spare_*, so none of them is counted.
+BOUNDS = {'base': 2530, 'final': 3181}
 
-# Release 1.1 bounds on the clock tree buffers (clkbuf*): no more than in release 1.0.
+# Clock tree buffers (clkbuf*): no more than in release 1.1.
 # The 32 SRAM clock buffers are not counted, in either release.
 CLOCK_BOUNDS = {'base': 1425, 'final': 1181}
 

@@ -56,12 +56,12 @@ revision_lane() {
   run "scan-shift-$revision" make scan-shift REV="$revision" BUILD="$build" SCAN_NETLIST="$build/$revision/final.v"
   run "reset-x-$revision" make reset-x REV="$revision" BUILD="$build"
   run "hold-buffers-$revision" python3 scripts/check_hold_buffers.py "$build/$revision/final.def" --rev "$revision"
-  run "compare-1.0-$revision" make compare-1.0 REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
+  run "compare-1.1-$revision" make compare-1.1 REV="$revision" BUILD="$build" THREADS="$LAYOUT_THREADS"
 }
 
 # Set the outline from the final revision, then lay out both revisions side by side
 run outline make outline REV=final BUILD="$build" THREADS=8
-run release-1.0-source make "$build/release-1.0/src/Makefile" BUILD="$build"
+run release-1.1-source make "$build/release-1.1/src/Makefile" BUILD="$build"
 start=$SECONDS
 revision_lane final > "$build/signoff-logs/lane-final.out" 2>&1 &
 final_pid=$!

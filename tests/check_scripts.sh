@@ -42,7 +42,7 @@ spares() {
 
 # Hold buffers of a routed layout, from generated DEFs
 python3 "$cases/many_hold_buffers.py" 3 "$logs/hold_buffers_few.def"
-python3 "$cases/many_hold_buffers.py" 5300 "$logs/hold_buffers_many.def"
+python3 "$cases/many_hold_buffers.py" 3000 "$logs/hold_buffers_many.def"
 run_case hold_buffers_few 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_few.def" --rev base
 run_case hold_buffers_many 1 "hold-buffers" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev base
 run_case hold_buffers_many_final 0 "" python3 "$scripts/check_hold_buffers.py" "$logs/hold_buffers_many.def" --rev final
