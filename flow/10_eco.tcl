@@ -65,9 +65,23 @@ unset_case_analysis [get_ports scan_en]
 if {$setup_worst < 36} {
   repair_setup 36
 }
+
+# Repair the SRAMs' input hold 5 ps further, with their clock pins' hold uncertainty raised
+# from 8 to 13 ps for the repair alone. The flow reads that hold 3 to 4 ps better than
+# sign-off, from its extraction and the SRAM clock buffers' delay ("Flow timing against
+# sign-off on the routed base layout"): +8.7 ps against sign-off's +4.6 ps at the worst end
+# of the final revision at a80aba4.
+set sram_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeregfile_32x46" *] -filter "direction == input"] {
+  if {[regexp {/(wclk|rclk)$} [get_full_name $pin]]} {
+    lappend sram_clock_pins $pin
+  }
+}
+set_clock_uncertainty -hold 13 $sram_clock_pins
 if {[sta::worst_slack -min] < 5} {
   repair_hold 7
 }
+unset_clock_uncertainty -hold $sram_clock_pins
 
 # Legalize the new and resized cells alone.
 # Every cell that the repair left as it was is locked, and placed again afterwards.
