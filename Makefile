@@ -316,6 +316,12 @@ floorplan-picture: $(BUILD)/$(REV)/5_place.def
 	@mkdir -p doc/images
 	python3 scripts/floorplan_picture.py $< doc/images/$(REV)_floorplan.png
 
+# Picture of the spare cell clusters over the routed layout, each with its 20 um reach
+.PHONY: spares-picture
+spares-picture: $(BUILD)/$(REV)/final.gds
+	@mkdir -p doc/images
+	python3 scripts/floorplan_picture.py $(BUILD)/$(REV)/final.def doc/images/$(REV)_spares.png --spares --width 480
+
 # Floorplan DEF, for the check of the starting utilization
 $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb flow/floorplan_def.tcl
 	$(call run_logged,$(call lay_out,$*,floorplan_def),$(BUILD)/$*/logs/floorplan_def.log)

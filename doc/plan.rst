@@ -377,9 +377,16 @@ Clock tree
 ----------
 
 One tree is built for ``clk`` with BUFx4 to BUFx12f cells under a BUFx16f root, with a
-skew target of 25 ps and a slew aim of 35 ps, routed on M4 to M7 and priced on M5. The aim
-leaves room under the 60 ps limit at TT for leaves whose wires cross an SRAM column, which
-reached 51 ps with an aim of 50 ps ("Clock slew at the register pins"). Before the tree, the
+skew target of 25 ps and a slew aim of 48 ps, routed on M4 to M7 and priced on M5. Releases
+1.0 to 1.2 aimed at 35 ps, after a leaf beside an SRAM column reached 51 ps with an aim of
+50 ps ("Clock slew at the register pins"). That leaf's driver also fed six SRAM clock
+buffers, which now get a driver of their own size, and on the layouts of release 1.3 the aim
+of 35 ps took 1,290 to 1,330 buffers in the final revision against 1,181 in release 1.1,
+where 48 ps took 888 ("Clock tree, hold buffers and setup of the new base layout"). The
+tree builder holds ``scan_en`` at 0 while it builds, as the functional mode does, so that
+it spends no skew on the scan enable's paths to the clock gates. In the final revision the
+tree is built without looking at the data paths, since the timing-driven builder split its
+leaves into clusters of 6 to 13 flops there. Before the tree, the
 clock-tree stage puts a buffer on every data port and takes the SRAMs' ``rclk`` and
 ``wclk`` off the clock net, since the tree builder would give the macros a tree of their
 own, clocked well before the flops. Once the tree stands, the stage traces the
