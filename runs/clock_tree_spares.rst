@@ -101,3 +101,39 @@ Not done
   buffers from one placement to the next, so the margins to the targets are those of these
   layouts only.
 - No hold buffer is taken out once a later stage finds it unneeded.
+
+At sign-off
+-----------
+
+The SRAM write-data hold came out under its target at the first reading. Sign-off read
++4.6 ps at FF at ``g_in[18].u_qstate.u_qram.u_ram/wdata_in[11]`` of the final revision of
+a80aba4, where the flow read +8.7 ps on its own extraction. The routed repair now raises
+the SRAM clock pins' hold uncertainty from 8 to 13 ps for the hold repair alone
+(d5a714e), which added 154 hold buffers in the final revision and 66 in the base.
+
+The layouts of d5a714e (``make finish`` at 7 threads) were then read by sign-off's slack,
+electrical and power checks (excerpts in ``runs/excerpts/partial_*_d5a714e.txt``). The
+final revision's run was stopped during its clocks check, so its power is the sum of
+sign-off's instance table (238.47 mW) and the 48 mW that the configuration gives the 32
+SRAMs; summed the same way, the base revision gives its reported 284.26 mW.
+
+==================================  =============  =============  =============  =============
+Figure                              1.2 base       1.3 base       1.2 final      1.3 final
+==================================  =============  =============  =============  =============
+Setup at SS                         +34.0 ps       +41.4 ps       +26.7 ps       +33.9 ps
+Hold at FF                          +4.9 ps        +6.0 ps        +5.5 ps        +6.0 ps
+Hold buffers                        2,530          2,007          3,181          1,792
+Clock tree buffers                  1,425          919            1,181          888
+Power on the workload at TT         285.60 mW      284.26 mW      287.45 mW      286.47 mW
+Of it the 960 spare cells           none           1.2 uW         none           1.2 uW
+Cell area, flow, spares included    not read       12,819.9 um2   not read       13,920.4 um2
+Of it the spare cells               none           132.1 um2      none           132.1 um2
+SLVT share, flow                    8.7%           3.7%           8.2%           3.3%
+Flow setup at SS, routed            +25.6 ps       +35.9 ps       +21.5 ps       +31.3 ps
+==================================  =============  =============  =============  =============
+
+Not read at sign-off on these layouts: the clocks check (clock slew, port skew and the
+mean clock arrival), placement (sign-off's cell area), IR drop, DRC, LVS, equivalence and
+gate simulation. The whole sign-off of the 60-cluster base layout of 7462309 passed all of
+them but the bench ("Spare cell placement"). The project's clock tree check reads a mean
+arrival at SS of 263.2 ps (base) and 252.2 ps (final) on estimated wires after the tree.

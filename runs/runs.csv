@@ -103,3 +103,7 @@ eco,base,bdc018c+,36.3,0.0,7.2,,0,12866.0,F1: aim 45 ps; scan_en held in the tre
 eco,final,bdc018c+,27.6,0.0,7.1,,0,14123.7,F1: as base; 3048 hold and 1355 clock buffers; latency 263.0-276.3 ps
 eco,final,bdc018c+,34.3,0.0,7.1,,0,14037.4,F2: F1 and the final revision's tree built without the data paths; 2706 hold and 1184 clock buffers; latency 275.8-289.9 ps (skew limit 30 ps gave the same)
 eco,final,bdc018c+,31.2,0.0,7.1,,0,13909.0,F3: F2 and tree aim 48 ps; 1638 hold and 888 clock buffers; latency 252.1-268.0 ps
+eco,base,a80aba4,35.7,0.0,7.0,,0,12815.0,F5 flow: aim 48 ps; 1941 hold and 919 clock buffers
+eco,final,a80aba4,31.2,0.0,7.1,,0,13909.0,F3 flow: 1638 hold and 888 clock buffers; sign-off setup +33.9 and hold +4.6 ps (SRAM write data)
+eco,base,d5a714e,35.9,0.0,7.2,,0,12819.9,SRAM hold repaired 5 ps further; 2007 hold and 919 clock buffers; sign-off setup +41.4 and hold +6.0 ps; power 284.26 mW
+eco,final,d5a714e,31.3,0.0,7.1,,0,13920.4,SRAM hold repaired 5 ps further; 1792 hold and 888 clock buffers; sign-off setup +33.9 and hold +6.0 ps; power 286.47 mW
