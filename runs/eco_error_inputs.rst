@@ -135,8 +135,8 @@ read setup +25.2 ps and hold +7.0 ps in both revisions (sign-off: +40.6 and +5.6
    dropped notices as the same tree of 26 full adders as release 1.1, but takes the 32
    flags in another order (synthesis orders the tree by timing, and the new loads on the
    flags changed it), and the check's SAT sweep finds no inner point in common. The same
-   sweep at ten times its conflict limit had not decided it after 10 minutes. eqcheck
-   proved the base revision's ECO netlist equal to the patched RTL in 44 s.
+   sweep at ten times its conflict limit had not decided it after 10 minutes. The project's
+   equivalence checker proved the base revision's ECO netlist equal to the patched RTL in 44 s.
 9. ``scripts/adder_order.py`` pairs the full adders of the layout and of the reference by
    their places in the tree (the two trees match adder for adder) and writes, for each
    adder input that a flag feeds, the flag that the reference puts there. The stage

@@ -7,13 +7,15 @@ heaviest match, and issues grants to the ingress ports and selects to the crossb
 one flat ASAP7 block at 1.175 GHz with 32 queue-state SRAMs, built in two revisions:
 `base`, and `final` with the exhaustive-service limit rule.
 
-<img src="doc/images/final_floorplan.png" width="320" alt="Floorplan of the final revision">
+<img src="doc/images/final_spares.png" width="320" alt="Spare cell clusters over the final revision">
 
-The picture is the final revision's floorplan (146.016 x 182.520 um), drawn from its placed
-DEF by `make floorplan-picture`: the 32 SRAMs in four columns (blue), the monitor keep-out
-(red) with the chip's access patch at its east edge (orange), the signal pins on the four
-edges (purple) and the cell density (grey). The routed layouts are in
-[doc/images/](doc/images/) (`make picture PICTURE_STAGE=10_eco`, release 1.1 at ed6820b).
+The picture is the final revision's routed layout of release 1.3 (146.016 x 182.520 um),
+drawn from its DEF by `make spares-picture REV=final` at d5a714e: the 32 SRAMs in four
+columns (blue), the monitor keep-out (red) with the chip's access patch at its east edge
+(orange), the signal pins on the four edges (purple), the cell density (grey), and the 60
+spare cell clusters (blue squares) with the 20 um reach round each (light blue). The
+floorplan picture (`make floorplan-picture`) and the routed layouts of release 1.1 are in
+[doc/images/](doc/images/).
 
 - Specification of ports and registers: [doc/interface.rst](doc/interface.rst)
 - Plan, floorplan, clocking and the RTL freeze: [doc/plan.rst](doc/plan.rst)
@@ -22,6 +24,55 @@ edges (purple) and the cell density (grey). The routed layouts are in
 - Testbench and its runs: [tb/README.rst](tb/README.rst)
 - Run records and the run table: [runs/](runs/)
 - Tools, their versions and which one runs each step: [tools/README.rst](tools/README.rst)
+
+## Release 1.3 (in progress, not released)
+
+Release 1.3 is the next base layout of both revisions. The ERROR_INPUTS register of release
+1.2 now stands in the RTL and testbench themselves (the one RTL change after the freeze,
+"Jiaxing-SCH plan", RTL freeze), and the 1.2 ECO stage and its configuration have left
+main. Synthesis gives 80,957 cells (base) and 87,350 (final), against 80,891 and 87,222 in
+release 1.1. The layout carries 60 clusters of 16 spare cells for later metal-only changes
+("Jiaxing-SCH plan", Spare cells; review findings S1 to S12 in
+[doc/design_review.rst](doc/design_review.rst)), placed by `flow/spares.tcl` after the
+global placement and checked by the floorplan check in CI. The clock tree now aims at
+48 ps, the tree builder and the setup repairs hold `scan_en` low, the routed repair aims
+setup at 36 ps and pads the SRAM inputs' hold further, and the flow's reports time the
+functional mode as sign-off does ([runs/clock_tree_spares.rst](runs/clock_tree_spares.rst),
+[runs/flow_signoff_correlation.rst](runs/flow_signoff_correlation.rst),
+[runs/spare_cells.rst](runs/spare_cells.rst)).
+
+The figures are from the layouts of d5a714e (`make finish` at 7 threads; the later commits
+change no layout input), read by sign-off's slack, electrical and power checks alone, and
+by the project's scripts:
+
+| Figure | Target | 1.2 base | 1.3 base | 1.2 final | 1.3 final | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS | at least 1.2's, aim 1.1's (+40.6, +32.5 ps) | +34.0 ps | +41.4 ps | +26.7 ps | +33.9 ps | sign-off slack |
+| Hold at FF | at least +5 ps | +4.9 ps | +6.0 ps | +5.5 ps | +6.0 ps | sign-off slack |
+| Hold buffers | at most 1.2's | 2,530 | 2,007 | 3,181 | 1,792 | `check_hold_buffers.py` |
+| Clock tree buffers | at most 1.1's (1,425, 1,181) | 1,425 | 919 | 1,181 | 888 | `check_hold_buffers.py` |
+| Power on the workload, TT | 1.2's plus the spares' | 285.60 mW | 284.26 mW | 287.45 mW | 286.47 mW | sign-off power (final: its instance table) |
+| Of it the spares | | | 1.2 uW | | 1.2 uW | sign-off power table |
+| Spare clusters, cells, area | | | 60, 960, 132.1 um2 | | 60, 960, 132.1 um2 | floorplan check |
+| Worst cell to cluster centre | at most 20 um | | 18.98 um | | 18.98 um | floorplan check |
+| SLVT share | at most 32% | 8.7% | 3.7% | 8.2% | 3.3% | `check_vt_mix.py`, flow |
+| Scan chains | 16, within 2 flops | 16 x 923 | 16 x 923 | 16 x 1,011 | 16 x 1,011 | clock tree stage |
+| Flow against sign-off, setup at SS | | | -5.9 to -0.3 ps | | | correlation record |
+
+**Not signed off yet.** Open in release 1.3:
+
+- No whole sign-off and no release run of these layouts has been made. The clocks check
+  (slew, port skew, mean clock arrival), placement, IR drop, DRC, LVS, equivalence, gate
+  simulation, the hand-off views and `make compare-1.1` were not run on them. The whole
+  sign-off of the first 60-cluster base layout (7462309) passed every layout check. The
+  project's clock tree check reads a mean arrival at SS of 263.2 and 252.2 ps on estimated
+  wires, against the 281.2 and 295.1 ps of release 1.2 at sign-off.
+- The better tests for the mutants that survived releases 1.0 to 1.2 (the walk offset of
+  value 27, the egress stop register, the SRAM read enable and the clock-gate reset) are
+  not in the testbench yet, and the specification's text on SRAM reads and clock gates is
+  not in main yet.
+- Each tree and repair setting was judged on one or two placements; the buffer counts move
+  by a few hundred from one placement to the next.
 
 ## Release 1.2
 
@@ -81,7 +132,7 @@ The 1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2
 (`signoff run signoff/jiaxing_sch_eco.toml -D rev=REV -j 8 --record`), which gave SIGNOFF
 PASS in both with 29 checks passed, and from the project's scripts on the same layouts; the
 1.1 figures from 1.1's release run at 6107950. Equivalence (sign-off's equiv and rtl, and
-eqcheck in `make eco-equiv`), the patched testbench on RTL and on the ECO netlist,
+the equivalence checker in `make eco-equiv`), the patched testbench on RTL and on the ECO netlist,
 coverage, DRC and LVS passed. The run record is
 [runs/eco_error_inputs.rst](runs/eco_error_inputs.rst).
 
@@ -230,7 +281,8 @@ open or was not checked:
 `make views REV=base` and `make views REV=final` write the GDS, LEF abstract, netlist,
 SPEF, constraints of each mode and a Liberty timing model for each mode at the SS, TT and
 FF corners into `build/REV/views/`. Release 1.2's views come from its ECO and are built
-from its commit (Release 1.2, above). See [doc/integration.rst](doc/integration.rst).
+from its commit (Release 1.2, above). The integration notes give what integration sees of
+the spare cells from release 1.3 on. See [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -251,6 +303,7 @@ ASAP7 platform under `$FLOW_HOME`.
 | `make monitor-access REV=final` | the chip's route to the monitor through the abstract |
 | `make sram-margin REV=final` | slack of the SRAMs' paths and the SRAM values that end it |
 | `make floorplan-picture REV=final` | floorplan picture in `doc/images/` |
+| `make spares-picture REV=final` | the spare clusters over the routed layout, in `doc/images/` |
 | `make equiv REV=final` | routed netlist proved against the RTL |
 | `make scan-shift REV=final` | scan shift through every chain of the latest netlist |
 | `make reset-x REV=final` | four-state run: no control output unknown after reset |
