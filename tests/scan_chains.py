@@ -90,7 +90,7 @@ def trace_back(net, instances, drivers, inputs):
         master = instances[name][0]
         if re.match(r"(BUF|HB)", master):
             net = instances[name][1].get("A", "")
-        elif master.startswith("INV"):
+        elif re.match(r"(INV|CKINV)", master):
             inversions += 1
             net = instances[name][1].get("A", "")
         else:
