@@ -73,6 +73,11 @@ by the project's scripts:
   not in main yet.
 - Each tree and repair setting was judged on one or two placements; the buffer counts move
   by a few hundred from one placement to the next.
+- Mutants in CI's runs at 1593287 (the default draw): base 28 of 30 and 18 of 20, final
+  29 of 30 and 18 of 20, against 1.2's 28 and 19, and 29 and 19. All four known survivors
+  (SRAM read enable, clock-gate reset, egress stop register, walk offset of value 27) are
+  in the base draw and survive, and the egress stop register now survives in both
+  revisions' control draws as well.
 
 ## Release 1.2
 
@@ -325,5 +330,9 @@ checks on their bad inputs, the layout of both revisions through routing with th
 floorplan, clock tree and routing checks, the early sign-off on each placed DEF, the
 equivalence proof and the scan shift on each routed netlist, and ends with a line
 `N passed, N failed`. The two layouts and the function checks run side by side, at 7
-threads a layout. The run has 40 steps. At e184adb, with the 14 steps of release 1.2's ECO
-beside them, a clean clone passed all 54 in 1,231 s.
+threads a layout. The run has 40 steps. A clean clone of 1593287 passed 39 of them in
+2,128 s, with other simulations sharing the machine. The one failure, the scan shift of
+the routed base netlist, was the check's own: the setup repair had put a clock inverter
+(CKINVDCx16) on a chain link, which the chain tracer did not follow. 120cab8 teaches it
+that cell, and the step then passed on the same netlist. That clone's routed DEFs equal
+those of the figures above (d5a714e).
