@@ -374,16 +374,17 @@ Responses
   and the second drives the data with ``ahb_hreadyout`` 1. The data is the register's
   value in the first data-phase cycle, so it includes every write that committed before
   that cycle.
-- ``ahb_hrdata`` is 0 in every cycle except the last cycle of a read's data phase, and
-  in both cycles of an ERROR response. ``ahb_hresp`` is 0 except in an ERROR response.
+- ``ahb_hrdata`` is 0 in every cycle except the last cycle of a read answered OKAY.
+  ``ahb_hresp`` is 0 except in an ERROR response.
   Register bits above a register's fields read 0.
 - A queue-state read has wait states (see Queue-state reads).
 - A transfer with ``hsize`` other than 2 or an address not aligned to a word, and a
   queue-state read while the sweep runs (its data phase
   starts in cycles 0 to 31), get a two-cycle ERROR response: ``hreadyout`` 0 with
   ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1. They have no effect.
-- Writes to read-only registers and unmapped addresses are ignored with OKAY, and reads
-  of unmapped addresses return 0.
+- Writes to read-only registers and unmapped addresses are ignored with OKAY and no wait
+  state, and reads of unmapped addresses return 0 with one wait state, as a register read
+  does.
 
 Reset
 ~~~~~
@@ -411,8 +412,7 @@ latest, in which case the notice waits one cycle. The data is on ``ahb_hrdata`` 
 
 The value returned is the entry after every notice of input i whose write-back cycle is r
 or earlier. A read that meets a write-back to the same entry in cycle r returns the new
-entry. Notices still in the pipeline in cycle r are not seen, so the order of a read and
-a notice less than 3 cycles apart is free.
+entry. Notices written back after cycle r are not seen.
 
 Registers
 ~~~~~~~~~
@@ -523,7 +523,8 @@ Meetings on one resource
    * - AHB queue-state read meets a notice's write-back to the same entry in one cycle
      - The read returns the written entry.
    * - AHB queue-state read while notices to that queue are in flight
-     - Free, as Queue-state reads says. Read again once the link is quiet.
+     - The entry after every notice written back in cycle r or earlier. Read again once the
+       link is quiet.
    * - Seed write and the LFSR step at one edge
      - The written value wins and the step is lost.
    * - Seed write in the middle of a slot
