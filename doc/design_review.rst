@@ -33,9 +33,12 @@ First review
        so the throttle never ends.
      - serious
      - No throttle. Grants continue from the unmasked weight, and the mask holds only
-       until pi(i) changes.
+       until pi(i) changes. The walk candidate is scored from the unmasked weights, so a
+       mask elsewhere cannot make it move a lone flow.
      - ``limit_rate``: limits 1, 8 and 65,535, packets of 1 and 36 cells, at least 0.665
-       cells per slot
+       cells per slot; then, with the walk on, a lone flow beside two masked contenders,
+       backlogged (at least 0.95 cells per slot) and at the line rate (at most 8 cells
+       waiting)
    * - R3
      - Final revision, limit 2. An end-of-packet acknowledgement of an unmarked cell
        masks the pair in mid-packet, and a late acknowledgement for the old output masks a

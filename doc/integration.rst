@@ -241,7 +241,7 @@ final     1.1      16      1,007            10.07 us
 base      1.2      16      923              9.23 us
 final     1.2      16      1,011            10.11 us
 base      1.3      16      923              9.23 us
-final     1.3      16      1,011            10.11 us
+final     1.3      16      1,019            10.19 us
 ========  =======  ======  ===============  ===================================
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and the two pins stand side by side on
@@ -260,8 +260,10 @@ with ``scan_en`` high, and hold ``scan_en`` at 0 in functional operation, where 
 runs at 851 ps.
 
 Each release has its own order, and a pattern set fits only the netlist it was made for.
-Release 1.3 is a new layout: its chains have the lengths of release 1.2, but the order of
-both revisions is new, and the ERROR_INPUTS flops stand where the placement put them. The
+Release 1.3 is a new layout. The base revision's chains have the lengths of release 1.2,
+and the final revision's are 8 flops longer, since its walk candidate is scored from a
+current port of 128 flops held without the mask. The order of both revisions is new, and
+the ERROR_INPUTS flops stand where the placement put them. The
 1.2 netlist kept the order of 1.1 and put the 64 new flops between its flops, four to each
 chain; its record and the tables of the new flops' places are those of the integration
 notes at 1fc6748.

@@ -176,9 +176,11 @@ that is, after every write at the edge that starts cycle 4t and before any later
 Masked weights
 ~~~~~~~~~~~~~~
 
-In the final revision each input has a mask bit m_i (see Limit rule). Scoring uses the
-masked weight v(i, j), which is 0 where m_i = 1 and j = pi_t(i), and w(i, j) otherwise. In
-the base revision v = w. The grant test always uses w.
+In the final revision each input has a mask bit m_i (see Limit rule). The swaps are
+scored with the masked weight v(i, j), which is 0 where m_i = 1 and j = pi_t(i), and
+w(i, j) otherwise. In the base revision v = w. The walk candidate and the grant test always
+use w. The walk reassigns every input at once, so a mask in its sum would let it move a
+masked input off an output that no other input wants.
 
 Rotations
 ~~~~~~~~~
@@ -205,9 +207,9 @@ In slot t, with pi = pi_t and r_g = r_g(t), the candidates and their gains are:
 - Index 1 + 32g + i for group g and input i: the swap of inputs i and k = (i + r_g) mod 32,
   which gives input i output pi(k) and input k output pi(i). Its gain is
   v(i, pi(k)) + v(k, pi(i)) - v(i, pi(i)) - v(k, pi(k)), from -30 to 30.
-- Index 1 + 32G: the walk permutation Z_t. Its gain is sat(sum_i v(i, Z_t(i)) - sum_i
-  v(i, pi(i))), where sat clamps to -64..63. The walk candidate takes part only while the
-  walk enable is 1.
+- Index 1 + 32G: the walk permutation Z_t. Its gain is sat(sum_i w(i, Z_t(i)) - sum_i
+  w(i, pi(i))), from the unmasked weights, where sat clamps to -64..63. The walk candidate
+  takes part only while the walk enable is 1.
 
 The winner is the candidate with the largest gain, and on a tie the one with the lowest
 index. When the scheduler enable is 1, pi_{t+1} is the winner's permutation, so the match
@@ -348,7 +350,8 @@ which it was granted on its current output, and the mask bit m_i. All are 0 afte
 - When pi(i) changes (the edge that ends a slot), n_i, m_i and the marks of every entry in
   input i's list are cleared. The entries themselves stay. When this meets a departure
   that would set m_i at the same edge, the change wins and m_i is 0.
-- While m_i is 1, scoring reads v(i, pi(i)) = 0 (see Masked weights). Grants continue from
+- While m_i is 1, the swaps read v(i, pi(i)) = 0 (see Masked weights), so that another
+  input can take output pi(i). Grants and the walk candidate use
   the unmasked weight, so a lone flow keeps its rate, and up to two cells of the next
   packet may already be granted when the rule fires.
 

@@ -382,7 +382,8 @@ skew target of 25 ps and a slew aim of 48 ps, routed on M4 to M7 and priced on M
 50 ps ("Clock slew at the register pins"). That leaf's driver also fed six SRAM clock
 buffers, which now get a driver of their own size, and on the layouts of release 1.3 the aim
 of 35 ps took 1,290 to 1,330 buffers in the final revision against 1,181 in release 1.1,
-where 48 ps took 888 ("Clock tree, hold buffers and setup of the new base layout"). The
+where 48 ps took 888 ("Clock tree, hold buffers and setup of the new base layout"), and
+1,180 on the placement of the final revision's current RTL. The
 tree builder holds ``scan_en`` at 0 while it builds, as the functional mode does, so that
 it spends no skew on the scan enable's paths to the clock gates. In the final revision the
 tree is built without looking at the data paths, since the timing-driven builder split its
@@ -501,7 +502,7 @@ TIELOx1         1                      constant 0 for the cluster
 
 That is 16 cells and 2.20 um2 a cluster, all LVT. The flow places 60 clusters, so the
 layout holds 960 spare cells of 132.1 um2: 1.0% of the routed cells and 0.51% of the core,
-which takes the final revision's utilization at the floorplan from 57.7% to 58.2% and the
+which takes the final revision's utilization at the floorplan from 58.2% to 58.7% and the
 base revision's from 54.1% to 54.6%.
 
 A cluster centre must lie within 20 um (Manhattan, from cell centre to cluster centre) of
@@ -596,9 +597,22 @@ netlist. A later change that adds more would widen the die by a step of 0.432 um
 is then kept and the utilization rises instead. Every later RTL change needs a reason from
 a report, a review or a failing test, and its run record names it.
 
-The one change after the freeze is the ERROR_INPUTS register of release 1.2 (0x0034,
-"Jiaxing-SCH interface", Registers), which release 1.2 made as an ECO on the routed layouts
-of release 1.1 and release 1.3 takes into the RTL itself. Its function is that of release
-1.2, and no other RTL changes. Synthesis of the changed RTL gives 80,957 cells in the base
-revision and 87,350 in the final, against 80,891 and 87,222 at the freeze (the
-same synthesis of the RTL of release 1.1).
+Two changes followed the freeze. The first is the ERROR_INPUTS register of release 1.2
+(0x0034, "Jiaxing-SCH interface", Registers), which release 1.2 made as an ECO on the
+routed layouts of release 1.1 and release 1.3 takes into the RTL itself, with the function
+of release 1.2. Synthesis of that RTL gives 80,957 cells in the base revision and 87,350 in
+the final, against 80,891 and 87,222 at the freeze (the same synthesis of the RTL of
+release 1.1).
+
+The second mends the final revision's scoring. The walk candidate was scored from the
+masked weights, so a mask counted a masked pair as 0 in the current match, and the walk
+could win by moving a masked input off an output that no other input wanted. A lone flow
+beside two inputs that take turns under the limit rule then lost its line rate, which the
+testbench's ``limit_lone`` case shows on the earlier RTL. The walk's gain is now taken from
+the unmasked weights on both sides ("Jiaxing-SCH interface", Masked weights and
+Candidates), from a current port of ``sch_weights`` held without the mask, 128 flops that
+only the final revision has. The swaps keep the masked weights. The final revision then
+synthesizes to 87,254 cells of 11,840.2 um2, which takes its utilization at the floorplan
+from 57.7% to 58.2% on the same die, and the base revision's netlist is unchanged byte for
+byte.
+The run record is "Walk candidate on unmasked weights" in ``runs/``.

@@ -191,6 +191,7 @@ module jiaxing_sch #(
   wire [31:0] mask;
   wire [127:0] current_weight;
   wire [127:0] current_port;
+  wire [127:0] walk_current_port;
   wire [127:0] walk_port;
   wire [128*G-1:0] plus_port;
   wire [128*G-1:0] minus_port;
@@ -198,7 +199,8 @@ module jiaxing_sch #(
   wire [6:0] walk_gain;
 
   sch_weights #(
-    .G(G)
+    .G(G),
+    .FINAL(FINAL)
   ) u_weights (
     .clk(clk),
     .reset(reset),
@@ -214,6 +216,7 @@ module jiaxing_sch #(
     .mask(mask),
     .current_weight(current_weight),
     .current_port(current_port),
+    .walk_current_port(walk_current_port),
     .walk_port(walk_port),
     .plus_port(plus_port),
     .minus_port(minus_port)
@@ -256,7 +259,7 @@ module jiaxing_sch #(
     .phase(phase),
     .walk(walk),
     .walk_inverse(walk_inverse),
-    .current_port(current_port),
+    .current_port(walk_current_port),
     .walk_port(walk_port),
     .walk_gain(walk_gain)
   );

@@ -1,7 +1,8 @@
 // Weight array and read ports
 
 module sch_weights #(
-  parameter G = 3
+  parameter G = 3,
+  parameter FINAL = 0
 ) (
   input clk,
   input reset,
@@ -17,6 +18,7 @@ module sch_weights #(
   input [31:0] mask,
   output [127:0] current_weight,
   output [127:0] current_port,
+  output [127:0] walk_current_port,
   output [127:0] walk_port,
   output [128*G-1:0] plus_port,
   output [128*G-1:0] minus_port
@@ -36,7 +38,6 @@ module sch_weights #(
       wire [4:0] walk_select;
       wire [3:0] current_read;
       wire [3:0] walk_read;
-      wire walk_masked;
       reg [3:0] current_hold;
       reg [3:0] walk_hold;
 
@@ -68,9 +69,6 @@ module sch_weights #(
       assign walk_read = row[walk_select*4 +: 4];
       assign current_weight[i*4 +: 4] = current_read;
 
-      // mask the pair of the current match
-      assign walk_masked = mask[i] & (walk_select == current_select);
-
       // hold the ports for the slot
       sch_icg u_port_gate (
         .clk(clk),
@@ -80,13 +78,28 @@ module sch_weights #(
         .gated_clk(port_clock)
       );
 
+      // mask the current pair for the swaps only
       always @(posedge port_clock) begin
         current_hold <= mask[i] ? 4'd0 : current_read;
-        walk_hold <= walk_masked ? 4'd0 : walk_read;
+        walk_hold <= walk_read;
       end
 
       assign current_port[i*4 +: 4] = current_hold;
       assign walk_port[i*4 +: 4] = walk_hold;
+
+      // The walk reassigns every input at once, so it is scored from unmasked weights on
+      // both sides. A masked current port there would let it move a lone masked flow.
+      if (FINAL) begin : g_walk_current
+        reg [3:0] walk_current_hold;
+
+        always @(posedge port_clock)
+          walk_current_hold <= current_read;
+
+        assign walk_current_port[i*4 +: 4] = walk_current_hold;
+      end
+      else begin : g_walk_current_same
+        assign walk_current_port[i*4 +: 4] = current_hold;
+      end
 
       // read the rotated ports of every group
       for (g = 0; g < G; g = g + 1) begin : g_group
