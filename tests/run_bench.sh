@@ -32,8 +32,10 @@ fi
 mkdir -p "$build"
 echo "run_bench: building the $rev revision in $build"
 start=$(date +%s.%N)
+# Compile the C++ at -O0, since -Os takes about half an hour on the bench's largest file
+# and a minute at -O0, and every run still ends well inside its time budget.
 if ! verilator --binary --timing -j 4 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-    --top-module jiaxing_sch_tb -Mdir "$build/obj" -o sim "${defines[@]}" \
+    -MAKEFLAGS "OPT_FAST=-O0" --top-module jiaxing_sch_tb -Mdir "$build/obj" -o sim "${defines[@]}" \
     models/*.v "${rtl[@]}" "${tb[@]}" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "run_bench: build failed, see $build/build.log"
