@@ -107,3 +107,5 @@ eco,base,a80aba4,35.7,0.0,7.0,,0,12815.0,F5 flow: aim 48 ps; 1941 hold and 919 c
 eco,final,a80aba4,31.2,0.0,7.1,,0,13909.0,F3 flow: 1638 hold and 888 clock buffers; sign-off setup +33.9 and hold +4.6 ps (SRAM write data)
 eco,base,d5a714e,35.9,0.0,7.2,,0,12819.9,SRAM hold repaired 5 ps further; 2007 hold and 919 clock buffers; sign-off setup +41.4 and hold +6.0 ps; power 284.26 mW
 eco,final,d5a714e,31.3,0.0,7.1,,0,13920.4,SRAM hold repaired 5 ps further; 1792 hold and 888 clock buffers; sign-off setup +33.9 and hold +6.0 ps; power 286.47 mW
+place,final,20f6383,-45.7,-187.7,,,,,walk scored from unmasked weights (128 flops more); 87254 synthesized cells
+eco,final,20f6383,36.4,0.0,7.1,,0,14119.7,walk scored from unmasked weights; 2951 hold and 1180 clock buffers; sign-off setup +43.2 and hold +5.7 ps; power 287.50 mW

@@ -10,7 +10,7 @@ one flat ASAP7 block at 1.175 GHz with 32 queue-state SRAMs, built in two revisi
 <img src="doc/images/final_spares.png" width="320" alt="Spare cell clusters over the final revision">
 
 The picture is the final revision's routed layout of release 1.3 (146.016 x 182.520 um),
-drawn from its DEF by `make spares-picture REV=final` at d5a714e: the 32 SRAMs in four
+drawn from its DEF by `make spares-picture REV=final` at 20f6383: the 32 SRAMs in four
 columns (blue), the monitor keep-out (red) with the chip's access patch at its east edge
 (orange), the signal pins on the four edges (purple), the cell density (grey), and the 60
 spare cell clusters (blue squares) with the 20 um reach round each (light blue). The
@@ -27,57 +27,75 @@ floorplan picture (`make floorplan-picture`) and the routed layouts of release 1
 
 ## Release 1.3 (in progress, not released)
 
-Release 1.3 is the next base layout of both revisions. The ERROR_INPUTS register of release
-1.2 now stands in the RTL and testbench themselves (the one RTL change after the freeze,
-"Jiaxing-SCH plan", RTL freeze), and the 1.2 ECO stage and its configuration have left
-main. Synthesis gives 80,957 cells (base) and 87,350 (final), against 80,891 and 87,222 in
-release 1.1. The layout carries 60 clusters of 16 spare cells for later metal-only changes
+Release 1.3 is the next base layout of both revisions. Two RTL changes follow the freeze
+("Jiaxing-SCH plan", RTL freeze). The ERROR_INPUTS register of release 1.2 now stands in
+the RTL and testbench themselves, and the 1.2 ECO stage has left main's build (its files
+stay in `eco/` and run at 1fc6748). In the final revision the walk candidate is now scored
+from the unmasked weights, because the masked sum let the walk move a lone flow off its
+output while two other inputs took turns under the limit rule: the testbench's
+`limit_lone` case gave the lone input 554 grants in 800 slots and 273 cells waiting at the
+line rate, and gives 800 of 800 and at most 2 with the change
+([runs/walk_unmasked.rst](runs/walk_unmasked.rst)). Synthesis gives 80,957 cells (base,
+the same netlist as before the walk change) and 87,254 (final), against 80,891 and 87,222
+in release 1.1.
+
+The layout carries 60 clusters of 16 spare cells for later metal-only changes
 ("Jiaxing-SCH plan", Spare cells; review findings S1 to S12 in
 [doc/design_review.rst](doc/design_review.rst)), placed by `flow/spares.tcl` after the
-global placement and checked by the floorplan check in CI. The clock tree now aims at
-48 ps, the tree builder and the setup repairs hold `scan_en` low, the routed repair aims
-setup at 36 ps and pads the SRAM inputs' hold further, and the flow's reports time the
-functional mode as sign-off does ([runs/clock_tree_spares.rst](runs/clock_tree_spares.rst),
+global placement and checked by the floorplan check in CI. The clock tree aims at 48 ps,
+the tree builder and the setup repairs hold `scan_en` low, the routed repair aims setup at
+36 ps and pads the SRAM inputs' hold further, and the flow's reports time the functional
+mode as sign-off does ([runs/clock_tree_spares.rst](runs/clock_tree_spares.rst),
 [runs/flow_signoff_correlation.rst](runs/flow_signoff_correlation.rst),
 [runs/spare_cells.rst](runs/spare_cells.rst)).
 
-The figures are from the layouts of d5a714e (`make finish` at 7 threads; the later commits
-change no layout input), read by sign-off's slack, electrical and power checks alone, and
-by the project's scripts:
+The final revision's figures are from its layout at 20f6383 (`make finish REV=final` at 7
+threads) and one whole sign-off of it (`signoff run signoff/jiaxing_sch.toml -D rev=final
+-j 8 --record`), which gave SIGNOFF PASS with 28 checks passed (bench, coverage, mutants, equivalence, gate simulation, both modes at all three corners, clocks, IR drop, DRC and LVS among them; excerpt in [runs/excerpts/signoff_final_20f6383.txt](runs/excerpts/signoff_final_20f6383.txt)). The base revision's layout is that of d5a714e, since
+its netlist and flow have not changed since; its figures come from sign-off's slack,
+electrical and power checks alone. The project's scripts read both.
 
 | Figure | Target | 1.2 base | 1.3 base | 1.2 final | 1.3 final | Source |
 |---|---|---|---|---|---|---|
-| Setup at SS | at least 1.2's, aim 1.1's (+40.6, +32.5 ps) | +34.0 ps | +41.4 ps | +26.7 ps | +33.9 ps | sign-off slack |
-| Hold at FF | at least +5 ps | +4.9 ps | +6.0 ps | +5.5 ps | +6.0 ps | sign-off slack |
-| Hold buffers | at most 1.2's | 2,530 | 2,007 | 3,181 | 1,792 | `check_hold_buffers.py` |
-| Clock tree buffers | at most 1.1's (1,425, 1,181) | 1,425 | 919 | 1,181 | 888 | `check_hold_buffers.py` |
-| Power on the workload, TT | 1.2's plus the spares' | 285.60 mW | 284.26 mW | 287.45 mW | 286.47 mW | sign-off power (final: its instance table) |
+| Whole sign-off | SIGNOFF PASS | pass | not run | pass | pass, 20f6383 | sign-off |
+| Setup at SS | at least 1.2's, aim 1.1's (+40.6, +32.5 ps) | +34.0 ps | +41.4 ps | +26.7 ps | +43.2 ps | sign-off slack |
+| Hold at FF | at least +5 ps | +4.9 ps | +6.0 ps | +5.5 ps | +5.7 ps | sign-off slack |
+| Hold buffers | at most 1.2's | 2,530 | 2,007 | 3,181 | 2,951 | `check_hold_buffers.py` |
+| Clock tree buffers | at most 1.1's (1,425, 1,181) | 1,425 | 919 | 1,181 | 1,180 | `check_hold_buffers.py` |
+| Mean clock arrival at SS | at most 1.2's | 281.2 ps | | 295.1 ps | 267.1 ps | sign-off clocks |
+| Power on the workload, TT | 1.2's plus the spares' | 285.60 mW | 284.26 mW | 287.45 mW | 287.50 mW | sign-off power |
 | Of it the spares | | | 1.2 uW | | 1.2 uW | sign-off power table |
 | Spare clusters, cells, area | | | 60, 960, 132.1 um2 | | 60, 960, 132.1 um2 | floorplan check |
-| Worst cell to cluster centre | at most 20 um | | 18.98 um | | 18.98 um | floorplan check |
-| SLVT share | at most 32% | 8.7% | 3.7% | 8.2% | 3.3% | `check_vt_mix.py`, flow |
-| Scan chains | 16, within 2 flops | 16 x 923 | 16 x 923 | 16 x 1,011 | 16 x 1,011 | clock tree stage |
-| Flow against sign-off, setup at SS | | | -5.9 to -0.3 ps | | | correlation record |
+| Worst cell to cluster centre | at most 20 um | | 18.98 um | | 18.97 um | floorplan check |
+| SLVT share | at most 32% | 8.7% | 3.7% | 8.2% | 5.7% | `check_vt_mix.py`, flow |
+| Scan chains | 16, within 2 flops | 16 x 923 | 16 x 923 | 16 x 1,011 | 16 x 1,019 | clock tree stage |
+| Mutants caught, all and control | 85% and 70% | 28, 19 | | 29, 19 | 29, 19 | sign-off mutants |
 
-**Not signed off yet.** Open in release 1.3:
+**Not signed off as a release.** Open in release 1.3:
 
-- No whole sign-off and no release run of these layouts has been made. The clocks check
-  (slew, port skew, mean clock arrival), placement, IR drop, DRC, LVS, equivalence, gate
-  simulation, the hand-off views and `make compare-1.1` were not run on them. The whole
-  sign-off of the first 60-cluster base layout (7462309) passed every layout check. The
-  project's clock tree check reads a mean arrival at SS of 263.2 and 252.2 ps on estimated
-  wires, against the 281.2 and 295.1 ps of release 1.2 at sign-off.
+- The final revision is signed off at 20f6383 but not released. Clock slew at TT is
+  34.0 ps, the port registers lie within 18.9 ps of the mean, and the static IR drop is
+  2.72%. Its mutant survivors are the SRAM read enable held during the sweep and the walk
+  offset of value 27, as in release 1.2.
+- The base revision has had no whole sign-off and no release run of its 1.3 layout. The
+  clocks check, placement, IR drop, DRC, LVS, equivalence, gate simulation, the hand-off
+  views and `make compare-1.1` were not run on it. The whole sign-off of the first
+  60-cluster base layout (7462309) passed every layout check. The project's clock tree
+  check reads a mean arrival at SS of 263.2 ps on estimated wires, against 281.2 ps for
+  release 1.2 at sign-off.
+- No release run (`make signoff RELEASE=1`) has been made, and the hand-off views of
+  release 1.3 were not written or checked.
+- The power on the workload in the final revision is 287.50 mW, 0.05 mW above 1.2's
+  287.45 mW, more than the spares' own 1.2 uW: the walk change's 128 flops and the larger
+  clock tree and hold repair of the new placement take it.
 - The better tests for the mutants that survived releases 1.0 to 1.2 (the walk offset of
   value 27, the egress stop register, the SRAM read enable and the clock-gate reset) are
   not in the testbench yet, and the specification's text on SRAM reads and clock gates is
   not in main yet.
 - Each tree and repair setting was judged on one or two placements; the buffer counts move
-  by a few hundred from one placement to the next.
-- Mutants in CI's runs at 1593287 (the default draw): base 28 of 30 and 18 of 20, final
-  29 of 30 and 18 of 20, against 1.2's 28 and 19, and 29 and 19. All four known survivors
-  (SRAM read enable, clock-gate reset, egress stop register, walk offset of value 27) are
-  in the base draw and survive, and the egress stop register now survives in both
-  revisions' control draws as well.
+  by a few hundred from one placement to the next, as the final revision's new placement
+  shows (1,180 clock and 2,951 hold buffers, against 888 and 1,792 on the placement of
+  d5a714e).
 
 ## Release 1.2
 
