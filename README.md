@@ -110,8 +110,11 @@ the wires of the others held. Its own sign-off configuration freezes the ports, 
 order, outline and placement of release 1.1 and bounds the change.
 
 The register is now part of `rtl/` and `tb/`, and the next layout starts afresh, so the
-ECO's patches, layout stage, sign-off configuration and make targets exist only in the
-commit of release 1.2. Release 1.2 stays buildable from it: `git worktree add
+layouts of main no longer need the ECO. Its patches, layout stage, design descriptions,
+sign-off configuration (`signoff/jiaxing_sch_eco.toml`) and adder order script
+(`scripts/adder_order.py`) stay in the tree as released, outside main's build and CI (see
+[eco/README.rst](eco/README.rst)). They run at 1fc6748, the commit of release 1.2, whose
+Makefile alone has their targets. Release 1.2 stays buildable from it: `git worktree add
 ../jiaxing-1.2 1fc6748`, then, in that folder and with its own `build/`, `make eco-layout
 REV=base` (or `final`) builds release 1.1's layout of the revision and the ECO on it into
 `build/eco/REV/`, `make eco-views REV=base` writes its hand-off views, and `make eco-equiv
