@@ -1,19 +1,19 @@
 name,figure,value
-jiaxing_sch-base,bench_cycles,16512
+jiaxing_sch-base,bench_cycles,16515
 jiaxing_sch-base,bench_cycles_per_decision,4
-jiaxing_sch-base,cell_area_um2,12975.5
+jiaxing_sch-base,cell_area_um2,12819.9
 jiaxing_sch-base,core_area_um2,25945.9
 jiaxing_sch-base,die_area_um2,26650.8
 jiaxing_sch-base,excepted_endpoints,4
 jiaxing_sch-base,exceptions,3
-jiaxing_sch-base,hold_slack_ns,0.005597
+jiaxing_sch-base,hold_slack_ns,0.006019
 jiaxing_sch-base,max_delays_ns,6.386
 jiaxing_sch-base,period_ns,0.851
-jiaxing_sch-base,power_mw,285.411
-jiaxing_sch-base,setup_slack_ns,0.040646
-jiaxing_sch-base,synth_cells,80891
-jiaxing_sch-base,timed_endpoints,78566
-jiaxing_sch-base,wire_length_um,684668
+jiaxing_sch-base,power_mw,284.257
+jiaxing_sch-base,setup_slack_ns,0.041418
+jiaxing_sch-base,synth_cells,80957
+jiaxing_sch-base,timed_endpoints,78886
+jiaxing_sch-base,wire_length_um,687659
 jiaxing_sch-final,bench_cycles,16515
 jiaxing_sch-final,bench_cycles_per_decision,4
 jiaxing_sch-final,cell_area_um2,14119.7

@@ -51,38 +51,39 @@ mode as sign-off does ([runs/clock_tree_spares.rst](runs/clock_tree_spares.rst),
 
 The final revision's figures are from its layout at 20f6383 (`make finish REV=final` at 7
 threads) and one whole sign-off of it (`signoff run signoff/jiaxing_sch.toml -D rev=final
--j 8 --record`), which gave SIGNOFF PASS with 28 checks passed (bench, coverage, mutants, equivalence, gate simulation, both modes at all three corners, clocks, IR drop, DRC and LVS among them; excerpt in [runs/excerpts/signoff_final_20f6383.txt](runs/excerpts/signoff_final_20f6383.txt)). The base revision's layout is that of d5a714e, since
-its netlist and flow have not changed since; its figures come from sign-off's slack,
-electrical and power checks alone. The project's scripts read both.
+-j 8 --record`), which gave SIGNOFF PASS with 28 checks passed (bench, coverage, mutants,
+equivalence, gate simulation, both modes at all three corners, clocks, IR drop, DRC and LVS
+among them; [runs/excerpts/signoff_final_20f6383.txt](runs/excerpts/signoff_final_20f6383.txt)).
+The base revision's netlist and flow have not changed since d5a714e, and `make finish
+REV=base` at 246d6dc gave the same layout; one whole sign-off of it (`-j 4 --record`) gave
+SIGNOFF PASS with 28 checks passed
+([runs/excerpts/signoff_base_246d6dc.txt](runs/excerpts/signoff_base_246d6dc.txt)). The
+project's scripts read both layouts.
 
 | Figure | Target | 1.2 base | 1.3 base | 1.2 final | 1.3 final | Source |
 |---|---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | pass | not run | pass | pass, 20f6383 | sign-off |
+| Whole sign-off | SIGNOFF PASS | pass | pass, 246d6dc | pass | pass, 20f6383 | sign-off |
 | Setup at SS | at least 1.2's, aim 1.1's (+40.6, +32.5 ps) | +34.0 ps | +41.4 ps | +26.7 ps | +43.2 ps | sign-off slack |
 | Hold at FF | at least +5 ps | +4.9 ps | +6.0 ps | +5.5 ps | +5.7 ps | sign-off slack |
 | Hold buffers | at most 1.2's | 2,530 | 2,007 | 3,181 | 2,951 | `check_hold_buffers.py` |
 | Clock tree buffers | at most 1.1's (1,425, 1,181) | 1,425 | 919 | 1,181 | 1,180 | `check_hold_buffers.py` |
-| Mean clock arrival at SS | at most 1.2's | 281.2 ps | | 295.1 ps | 267.1 ps | sign-off clocks |
+| Mean clock arrival at SS | at most 1.2's | 281.2 ps | 259.0 ps | 295.1 ps | 267.1 ps | sign-off clocks |
 | Power on the workload, TT | 1.2's plus the spares' | 285.60 mW | 284.26 mW | 287.45 mW | 287.50 mW | sign-off power |
 | Of it the spares | | | 1.2 uW | | 1.2 uW | sign-off power table |
 | Spare clusters, cells, area | | | 60, 960, 132.1 um2 | | 60, 960, 132.1 um2 | floorplan check |
 | Worst cell to cluster centre | at most 20 um | | 18.98 um | | 18.97 um | floorplan check |
 | SLVT share | at most 32% | 8.7% | 3.7% | 8.2% | 5.7% | `check_vt_mix.py`, flow |
 | Scan chains | 16, within 2 flops | 16 x 923 | 16 x 923 | 16 x 1,011 | 16 x 1,019 | clock tree stage |
-| Mutants caught, all and control | 85% and 70% | 28, 19 | | 29, 19 | 29, 19 | sign-off mutants |
+| Mutants caught, all and control | 85% and 70% | 28, 19 | 28, 19 | 29, 19 | 29, 19 | sign-off mutants |
 
 **Not signed off as a release.** Open in release 1.3:
 
-- The final revision is signed off at 20f6383 but not released. Clock slew at TT is
-  34.0 ps, the port registers lie within 18.9 ps of the mean, and the static IR drop is
-  2.72%. Its mutant survivors are the SRAM read enable held during the sweep and the walk
-  offset of value 27, as in release 1.2.
-- The base revision has had no whole sign-off and no release run of its 1.3 layout. The
-  clocks check, placement, IR drop, DRC, LVS, equivalence, gate simulation, the hand-off
-  views and `make compare-1.1` were not run on it. The whole sign-off of the first
-  60-cluster base layout (7462309) passed every layout check. The project's clock tree
-  check reads a mean arrival at SS of 263.2 ps on estimated wires, against 281.2 ps for
-  release 1.2 at sign-off.
+- Both revisions are signed off (final at 20f6383, base at 246d6dc) but not released.
+  Clock slew at TT is 40.8 ps (base) and 34.0 ps (final), the port registers lie within
+  27.9 and 18.9 ps of the mean, and the static IR drop is 2.72% in both. The mutant
+  survivors are the SRAM read enable held during the sweep and the walk offset of value
+  27 in both revisions, and the clock-gate reset on a queue-state stage in the base
+  revision.
 - No release run (`make signoff RELEASE=1`) has been made, and the hand-off views of
   release 1.3 were not written or checked.
 - The power on the workload in the final revision is 287.50 mW, 0.05 mW above 1.2's
@@ -351,9 +352,6 @@ checks on their bad inputs, the layout of both revisions through routing with th
 floorplan, clock tree and routing checks, the early sign-off on each placed DEF, the
 equivalence proof and the scan shift on each routed netlist, and ends with a line
 `N passed, N failed`. The two layouts and the function checks run side by side, at 7
-threads a layout. The run has 40 steps. A clean clone of 1593287 passed 39 of them in
-2,128 s, with other simulations sharing the machine. The one failure, the scan shift of
-the routed base netlist, was the check's own: the setup repair had put a clock inverter
-(CKINVDCx16) on a chain link, which the chain tracer did not follow. 120cab8 teaches it
-that cell, and the step then passed on the same netlist. That clone's routed DEFs equal
-those of the figures above (d5a714e).
+threads a layout. The run has 40 steps. `.ci/run` in a clean clone of 246d6dc, with an
+empty HOME, passed all 40 in 1,202 s. Its mutant runs caught 28 of 30 and 19 of 20 (base)
+and 29 of 30 and 19 of 20 (final), release 1.2's figures.
