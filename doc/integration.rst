@@ -59,10 +59,10 @@ Pins and edges, and times 42 port arcs of 20 ports (intake, grants, crossbar sel
 stop and AHB; setup and hold at inputs, late and early clock-to-output) against the routed
 block's own timing at the same corner, with the block's port slews and loads. It fails when
 any arc differs by more than 3 ps. ``make views-check-broken`` compares the slow block with
-the typical model and must fail. In ``make signoff`` at 168472e all 1,309 pins stood on
-their edges and layers, and the largest differences were 0.54, 0.38 and 0.35 ps (base) and
-0.80, 0.46 and 0.29 ps (final) at SS, TT and FF, each on a late clock-to-output arc, while
-the broken run failed with 39 of 42 arcs beyond 3 ps.
+the typical model and must fail. In the release run of release 1.3 all 1,309 pins stood
+on their edges and layers, and the largest differences were 0.37, 0.27 and 0.26 ps (base)
+and 0.53, 0.39 and 0.31 ps (final) at SS, TT and FF, while the broken run failed with 42 of
+42 arcs beyond 3 ps.
 
 Pins and edges
 --------------

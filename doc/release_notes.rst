@@ -1,6 +1,96 @@
 Jiaxing-SCH release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 hands over new layouts of both revisions, built afresh from the RTL, with the
+same die, pins, monitor keep-out, access patch and SRAM places as releases 1.1 and 1.2. The
+ERROR_INPUTS register of release 1.2 now stands in the RTL, and the layouts carry 60
+clusters of spare cells for later metal-only changes. The final revision's walk candidate
+is now scored from the unmasked weights ("Jiaxing-SCH interface", Masked weights and
+Candidates): with the masked sum, a lone flow beside two inputs that took turns under the
+limit rule lost its line rate. The ports, registers and the base revision's function are
+those of release 1.2.
+
+Release 1.3 is commit 77541bb. Its release run, one ``make signoff RELEASE=1`` in a clean
+clone of it, passed the project's 39 steps and gave SIGNOFF PASS under ``--release`` in both
+revisions, in 3,935 s (479 s of layouts and checks, then 1,794 s and 1,609 s of whole
+sign-off), and is recorded in ``runs/release.rst``. ``.ci/run`` took 1,202 s at 246d6dc.
+Its layouts are those signed off at 20f6383 (final) and 246d6dc (base), byte for byte.
+
+Note that the final revision's function differs from 1.2's in one case: when the limit
+rule has masked pairs, the walk candidate is scored from the unmasked weights, so the
+decisions of 1.2 and 1.3 can differ from the first slot with a mask set and the walk
+enabled. A chip-level model written for 1.2 must take the walk's gain from w on both sides
+to match 1.3.
+
+What changed
+~~~~~~~~~~~~
+
+- ``rtl/`` and ``tb/`` hold the ERROR_INPUTS register and its bench runs, as the 1.2 ECO's
+  patches had them. The ECO's files stay in ``eco/`` and run at 1fc6748.
+- The final revision's ``sch_weights`` holds a current port without the mask for the
+  walk's sum (128 flops), and the walk port is held without the mask. The final revision
+  synthesizes to 87,254 cells, and its scan chains grow to 1,019 flops. The base
+  revision's netlist is that of the ERROR_INPUTS RTL, 80,957 cells, with chains of 923.
+  The run ``limit_rate`` of the bench goes on with the lone-flow case ``limit_lone``
+  ("Walk candidate on unmasked weights").
+- 60 clusters of 16 spare cells (960 cells, 132.1 um2), placed by the flow after global
+  placement, tied and fixed, on no scan chain ("Jiaxing-SCH plan", Spare cells;
+  "Jiaxing-SCH integration notes", Spare cells).
+- The clock tree aims at 48 ps of slew in place of 35, the tree builder and the setup
+  repairs hold ``scan_en`` low, the final revision's tree is built without the data paths,
+  and the routed repair aims setup at 36 ps and pads the SRAM inputs' hold further ("Clock
+  tree, hold buffers and setup of the new base layout").
+- The flow's stage reports hold ``scan_en`` low as sign-off does, and the router times
+  each gate input alone, which took the flow's setup gap to sign-off at SS from -5.9 to
+  -0.3 ps ("Flow timing against sign-off on the routed base layout").
+- Every scan chain has a new order: a test pattern set of 1.2 does not fit 1.3.
+
+1.2 against 1.3
+~~~~~~~~~~~~~~~
+
+1.2 figures are from one whole sign-off of each revision's ECO at 450bdd2 (the figures of
+its release run); 1.3 figures are from the whole sign-off of the final revision at 20f6383
+and of the base revision at 246d6dc (``--record``, SIGNOFF PASS in both, "Walk candidate on
+unmasked weights"), with counts by ``scripts/check_hold_buffers.py`` and the floorplan
+check. The release run gave the same layouts and the same sign-off figures.
+
+==================================  ===============  ===============  ===============  ===============
+Figure                              1.2 base         1.3 base         1.2 final        1.3 final
+==================================  ===============  ===============  ===============  ===============
+Synthesized cells                   80,891 + ECO     80,957           87,222 + ECO     87,254
+Cells and SRAMs, without fill       93,952           90,631           100,600          98,890
+Of them spare cells                                  960                               960
+Hold buffers                        2,530            2,007            3,181            2,951
+Clock tree buffers                  1,425            919              1,181            1,180
+Cell area, sign-off                 13,022.8 um2     12,819.9 um2     14,085.3 um2     14,119.7 um2
+Power on the workload at TT         285.60 mW        284.26 mW        287.45 mW        287.50 mW
+Setup at SS                         +34.0 ps         +41.4 ps         +26.7 ps         +43.2 ps
+Hold at FF                          +4.9 ps          +6.0 ps          +5.5 ps          +5.7 ps
+Clock slew at TT                    28.1 ps          40.8 ps          29.3 ps          34.0 ps
+Mean clock arrival at SS            281.2 ps         259.0 ps         295.1 ps         267.1 ps
+Static IR drop                      2.72%            2.72%            2.72%            2.72%
+SLVT share                          8.7%             3.7%             8.2%             5.7%
+Scan chains                         16 x 923         16 x 923         16 x 1,011       16 x 1,019
+Mutants caught, all and control     28, 19           28, 19           29, 19           29, 19
+==================================  ===============  ===============  ===============  ===============
+
+The spare cells draw 1.2 uW of leakage in each revision. The clock tree's share of the
+power (sign-off's ``clock_power_mw``) is 7.91 mW (base) and 9.08 mW (final), against 9.33
+and 9.24 mW in release 1.1.
+
+Open in release 1.3:
+
+- The tests that release 1.0 left open for the surviving mutants are not in the bench
+  yet. The draws of this release leave the SRAM read enable held during the sweep and the
+  walk offset of value 27 (both revisions), and in the base draw the clock-gate reset on a
+  queue-state stage and the egress stop register loaded every cycle.
+- The final revision's power on the workload is 0.05 mW above 1.2's, more than the spares'
+  own 1.2 uW.
+- No metal-only change has been tried on the spares yet (review finding S8).
+
 Release 1.2
 -----------
 

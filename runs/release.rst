@@ -1,6 +1,42 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 77541bb. Its release run is one ``make signoff RELEASE=1`` in a fresh
+clone of that commit beside the project's checkout, with ``build/`` linked to an empty
+folder under ``/var/cache``: the outline, both layouts to GDS and views side by side at 7
+threads each with the project's checks (views against the routed blocks, monitor access,
+SRAM margin, clock tree, floorplan with the spare checks, Vt mix, routing, equivalence,
+scan shift, four-state reset, hold and clock buffer counts, and release 1.1's layouts
+rebuilt from 6107950 for the DEF comparison), the checks on bad inputs, and a whole sign-off
+of each revision with the release bars, one after the other at 8 jobs.
+
+.. code-block:: text
+
+   signoff: layouts and checks done in 479 s
+   signoff: signoff-final passed in 1794 s
+   SIGNOFF PASS jiaxing_sch-final: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-base passed in 1609 s
+   SIGNOFF PASS jiaxing_sch-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 39 passed, 0 failed in 3935 s
+
+Both reports carry ``"release": true``, with the lock compared and the record check passed
+against ``runs/signoff.csv``, which holds the figures of the whole sign-offs at 20f6383
+(final) and 246d6dc (base). The final DEFs of the release run are byte for byte those
+signed off there, so every figure of those runs holds for the release: setup +41.4 / +43.2
+ps at SS, hold +6.0 / +5.7 ps at FF, power 284.26 / 287.50 mW (base / final). The mutant
+draws caught 28 of 30 and 19 of 20 (base) and 29 of 30 and 19 of 20 (final).
+
+``make views-check`` found all 1,309 pins on their documented edges and layers in both
+revisions, and the 42 port arcs of each corner's model within 0.37, 0.27 and 0.26 ps (base)
+and 0.53, 0.39 and 0.31 ps (final) of the routed blocks at SS, TT and FF; the broken run
+failed with 42 of 42 arcs beyond 3 ps. ``make compare-1.1`` found the die, the 1,311 pins,
+the 8 blockage layers and the 32 SRAMs the same as in release 1.1, in both revisions.
+Excerpts of the reports are in ``runs/excerpts/`` (``release_base_77541bb.txt`` and
+``release_final_77541bb.txt``).
+
 Release 1.2
 -----------
 

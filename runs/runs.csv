@@ -109,3 +109,5 @@ eco,base,d5a714e,35.9,0.0,7.2,,0,12819.9,SRAM hold repaired 5 ps further; 2007 h
 eco,final,d5a714e,31.3,0.0,7.1,,0,13920.4,SRAM hold repaired 5 ps further; 1792 hold and 888 clock buffers; sign-off setup +33.9 and hold +6.0 ps; power 286.47 mW
 place,final,20f6383,-45.7,-187.7,,,,,walk scored from unmasked weights (128 flops more); 87254 synthesized cells
 eco,final,20f6383,36.4,0.0,7.1,,0,14119.7,walk scored from unmasked weights; 2951 hold and 1180 clock buffers; sign-off setup +43.2 and hold +5.7 ps; power 287.50 mW
+signoff,final,77541bb,43.2,0.0,5.7,,0,14119.7,release run of 1.3 (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); DEF identical to 20f6383
+signoff,base,77541bb,41.4,0.0,6.0,,0,12819.9,release run of 1.3 (make signoff RELEASE=1 in a clean clone): SIGNOFF PASS with --release (29 passed); DEF identical to 246d6dc and d5a714e

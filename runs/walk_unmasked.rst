@@ -61,6 +61,12 @@ Output 10 changed hands (800 slots)       53                  37
 Output 8 changed hands (3,000 slots)      187                 126
 ========================================  ==================  ==================
 
+The mended reference model on the earlier RTL also parted from it in two runs of the
+final revision that predate the case, ``diagonal`` and ``logdiagonal``: once small limits
+were set, the walk won over masked pairs there too (in ``diagonal`` slot 489, a walk gain
+of 9 against a best swap of 8, where the unmasked sum gives -1). Both runs passed on the
+mended RTL.
+
 The same case with G set to 2, 3 and 4 in a copy of the top level passed on the mended RTL
 (800 of 800 grants, at most 2 cells waiting, in each) and failed at G = 4 on the earlier RTL
 (663 grants, 18 cells waiting). Every bench run passed in both revisions on the mended RTL,

@@ -25,7 +25,7 @@ floorplan picture (`make floorplan-picture`) and the routed layouts of release 1
 - Run records and the run table: [runs/](runs/)
 - Tools, their versions and which one runs each step: [tools/README.rst](tools/README.rst)
 
-## Release 1.3 (in progress, not released)
+## Release 1.3
 
 Release 1.3 is the next base layout of both revisions. Two RTL changes follow the freeze
 ("Jiaxing-SCH plan", RTL freeze). The ERROR_INPUTS register of release 1.2 now stands in
@@ -76,16 +76,28 @@ project's scripts read both layouts.
 | Scan chains | 16, within 2 flops | 16 x 923 | 16 x 923 | 16 x 1,011 | 16 x 1,019 | clock tree stage |
 | Mutants caught, all and control | 85% and 70% | 28, 19 | 28, 19 | 29, 19 | 29, 19 | sign-off mutants |
 
-**Not signed off as a release.** Open in release 1.3:
+**Release 1.3 is commit 77541bb, released with SIGNOFF PASS under `--release` in both
+revisions.** One `make signoff RELEASE=1` in a clean clone of 77541bb built both layouts to
+GDS and views, passed all 39 of the project's steps (views against the routed blocks within
+0.53 ps, monitor access, SRAM margin, clock tree, floorplan and spare checks, equivalence,
+scan shift, reset, and release 1.1's die, pins, blockages and SRAM places by `make
+compare-1.1`), and gave SIGNOFF PASS in the whole release run of the final and of the base
+revision (29 checks passed each), 3,935 s in all ([runs/release.rst](runs/release.rst)).
+Its DEFs are byte for byte those of the sign-offs above, so the figures hold for the
+release. The release notes, [doc/release_notes.rst](doc/release_notes.rst), list what
+changed against 1.2. The commits after 77541bb hold only the records of its release run.
 
-- Both revisions are signed off (final at 20f6383, base at 246d6dc) but not released.
-  Clock slew at TT is 40.8 ps (base) and 34.0 ps (final), the port registers lie within
-  27.9 and 18.9 ps of the mean, and the static IR drop is 2.72% in both. The mutant
-  survivors are the SRAM read enable held during the sweep and the walk offset of value
-  27 in both revisions, and the clock-gate reset on a queue-state stage in the base
+Release 1.3 stays buildable from its commit, as the earlier releases do: `git worktree add
+../jiaxing-1.3 77541bb`, then `make signoff RELEASE=1` there, with its own `build/`. The
+sign-offs also read a clock slew at TT of 40.8 ps (base) and 34.0 ps (final), port
+registers within 27.9 and 18.9 ps of the mean clock arrival, and a static IR drop of 2.72%
+in both.
+
+Open in release 1.3:
+
+- Mutants that survive: the SRAM read enable held during the sweep and the walk offset of
+  value 27 in both revisions, and the clock-gate reset on a queue-state stage in the base
   revision.
-- No release run (`make signoff RELEASE=1`) has been made, and the hand-off views of
-  release 1.3 were not written or checked.
 - The power on the workload in the final revision is 287.50 mW, 0.05 mW above 1.2's
   287.45 mW, more than the spares' own 1.2 uW: the walk change's 128 flops and the larger
   clock tree and hold repair of the new placement take it.
@@ -93,6 +105,7 @@ project's scripts read both layouts.
   value 27, the egress stop register, the SRAM read enable and the clock-gate reset) are
   not in the testbench yet, and the specification's text on SRAM reads and clock gates is
   not in main yet.
+- No metal-only change has been tried on the spare cells yet (review finding S8).
 - Each tree and repair setting was judged on one or two placements; the buffer counts move
   by a few hundred from one placement to the next, as the final revision's new placement
   shows (1,180 clock and 2,951 hold buffers, against 888 and 1,792 on the placement of
